@@ -1,0 +1,219 @@
+fec_slice design plan
+=====================
+
+``fec_slice`` decodes one 256 x 256 product code every 1,536 cycles of the DSP clock (1.0625 GHz, 941 ps).
+Rows and columns are extended BCH(256,239) words that correct two errors, so a frame carries 65,536 coded bits
+and 239 x 239 = 57,121 information bits, which is 45.3 Gb/s coded for one slice. The line is decoded by 24 slices
+that take frames in turn. The code class is the one described in *FEC for High-Speed Optical Transmission*
+(section "Product codes and iterative decoding") and in *FEC Families for Coherent Interfaces: CFEC and oFEC*
+(section "Soft-aided hard-decision decoding").
+
+The block is laid out flat on ASAP7 as one level with fourteen ``fakeram_256x128`` macros. Its ports, registers
+and the outcome of every collision are given in :doc:`interface`.
+
+Component code
+--------------
+
+Position ``j`` of a component word is the coefficient of ``x^j`` for ``j`` below 255, and position 255 is the
+overall parity. Positions 0 to 238 carry information in rows and in columns, so rows 239 to 255 and columns 239 to
+255 are parity. The field is GF(2^8) built on x^8+x^4+x^3+x^2+1, with ``alpha`` the class of ``x`` (0x02), and an
+element is written as the byte of its polynomial coefficients (bit ``k`` is the coefficient of ``x^k``).
+
+A word ``b`` has three syndromes:
+
+==========  =================================================================
+syndrome    value
+==========  =================================================================
+``s1``      sum of ``alpha^j`` over the positions ``j < 255`` with ``b_j = 1``
+``s3``      sum of ``alpha^(3j)`` over the positions ``j < 255`` with ``b_j = 1``
+``p``       XOR of all 256 bits
+==========  =================================================================
+
+Because ``alpha^255 = alpha^0``, position 255 contributes to ``p`` alone, in the syndrome trees and in the lanes.
+A valid codeword has ``s1 = s3 = 0`` and ``p = 0``.
+
+The component decoder takes the 17 syndrome bits and returns no error, one or two error positions, or failure:
+
+=====================================  ==========  ================================================
+syndromes                              ``p``       result
+=====================================  ==========  ================================================
+``s1 = 0``, ``s3 = 0``                 0           no error
+``s1 = 0``, ``s3 = 0``                 1           one error at 255
+``s1 = 0``, ``s3 != 0``                either      failure
+``s1 != 0``, ``s3 = s1^3``             1           one error at ``log(s1)``
+``s1 != 0``, ``s3 = s1^3``             0           two errors, at ``log(s1)`` and at 255
+``s1 != 0``, ``s3 != s1^3``            1           failure
+``s1 != 0``, ``s3 != s1^3``            0           two errors at the roots of the locator, or failure
+=====================================  ==========  ================================================
+
+In the last row the locator ``x^2 + s1 x + (s3 + s1^3)/s1`` is solved by the substitution ``x = s1 y``, which gives
+``y^2 + y = k`` with ``k = s3/s1^3 + 1``. It has two roots when the trace of ``k`` is 0, namely ``X1 = s1 y0`` and
+``X2 = X1 + s1``, and the error positions are ``log(X1)`` and ``log(X2)``. A nonzero trace is a failure. The two
+positions are reported lowest first.
+
+Decoding
+--------
+
+Decoding is serial over one frame. It starts when the frame's last word is in its bit copy and the previous frame's
+output pass has ended. The schedule of one frame is a lane clear, three iterations of a row pass and a column pass,
+and the output pass.
+
+Lane clear
+   One cycle with every lane clock gate open clears the lanes' syndromes, pending corrections and failure flags,
+   the row failure flags and the failed-column count, so nothing of the previous frame is applied. The soft-aided
+   setting of the control register is taken for the frame in this cycle.
+
+Row pass
+   Rows 0 to 255 are read from the current bit copy, one a cycle. The lanes' pending corrections for the row are
+   applied (lane ``c`` flips bit ``c`` of row ``r`` when one of its pending positions is ``r``). The corrected row is
+   decoded. When it decodes, its error positions are flipped and its row failure flag is cleared. When it fails, its
+   flag is set and, if the flip is enabled for the iteration, the soft-aided step flips the position with the lowest
+   reliability among the columns whose failure flag is set (lowest index on a tie). Nothing is flipped when no
+   column flag is set. The flip is enabled in the second and third iteration when the soft-aided setting taken for
+   the frame is on. The resulting row is written to the other decoding copy, and every lane whose bit is one adds
+   the row's term to its syndrome.
+
+Column pass
+   Every lane's syndrome is decoded. A lane that decodes stores its error positions (row indices) as pending
+   corrections and clears its failure flag. A lane that fails stores no correction and sets its flag. The number of
+   failed columns is counted (9 bits, 0 to 256), and the syndromes are cleared for the next row pass.
+
+Output pass
+   All 256 rows are read from the final copy with the pending corrections of the third column pass applied.
+   Positions 0 to 238 of rows 0 to 238 leave on ``out_data``, one row a cycle. Every row also runs through the
+   syndrome trees and every column through the lanes. The frame leaves failing when any row or column of the word
+   as sent has a nonzero syndrome or odd parity.
+
+The lane term for row ``r`` is ``(alpha^r, alpha^(3r), 1)`` for ``r < 255`` and ``(0, 0, 1)`` for row 255. The
+number of corrections counted for a frame is the sum of the error positions returned by rows and columns that
+decode, plus one for each soft-aided flip. The failed-row count of the last row pass and the failed-column count of
+the last column pass are published with the frame.
+
+A Python model of this section, ``model/fec_model.py``, writes the test frames and their expected results.
+
+Frame schedule
+--------------
+
+The lanes form ``N`` = ``COL_DECODERS`` shift chains of ``ceil(256/N)`` lanes (the last may be shorter), each
+closed through its own decoder. A column pass shifts each chain once round, through the four decoder stages, and
+ends with two cycles that register the failed-column count.
+
+============================  =============================================
+pass                          cycles
+============================  =============================================
+lane clear                    1
+row pass                      256 reads + 13 of pipeline fill = 269
+column pass                   ``ceil(256/N)`` + 4 (decoder) + 2
+output pass                   256 + 4 + 2 (final column check) = 262
+============================  =============================================
+
+====  ===================  ==============  ===================================
+N     column pass          frame           margin to 1,536
+====  ===================  ==============  ===================================
+2     134                  1,472           64
+3     92                   1,346           190
+4     70                   1,280           256
+5     58                   1,244           292
+6     49                   1,217           319
+7     43                   1,199           337
+8     38                   1,184           352
+====  ===================  ==============  ===================================
+
+A frame is ``1 + 3 x 269 + 3 x (ceil(256/N) + 6) + 262`` cycles. Every value of ``N`` from 2 to 8 leaves margin,
+so the loading copy is never needed by the decoder.
+
+Bit copies and reliability sets
+-------------------------------
+
+Frame ``n`` (counted over frames whose load completes) loads into copy ``n mod 3`` and decodes between that copy
+and copy ``(n+2) mod 3``. The row passes read copy ``n mod 3``, then ``(n+2) mod 3``, then ``n mod 3`` again, and
+the output pass reads ``(n+2) mod 3``. Frame ``n+1`` loads into copy ``(n+1) mod 3``, which frame ``n-1`` released
+when its output pass ended. That is always before frame ``n+1`` starts, because a frame's output pass ends less
+than 1,472 cycles after its decode starts, and its decode starts at the latest when the frame after it begins to
+load. Reliability frames alternate between the two sets and are only read while decoding. An aborted frame does not
+advance the copy or the set.
+
+Row trip
+--------
+
+The trip of a row is counted in clock edges, from the edge that launches the read address to the edge at which the
+target macro samples the write. The bound is 14 edges, because each iteration's pipeline fill comes out of the
+frame window.
+
+====  =========================================================================
+edge  stage
+====  =========================================================================
+0     read address register
+1     macro read
+2     read data captured beside the macro
+3     copy select and lane correction
+4     quarter syndromes, first stage of the masked minimum
+5     syndrome sum
+6-9   component decoder
+10    error and flip positions broadcast and decoded for each half
+11    update register, which drives ``wd_in``
+12    macro write
+====  =========================================================================
+
+Twelve edges are planned and two are spare for wire stages that placement may need, most likely on the buses of
+copy c2. The decoder has four stages in both of its uses. The lanes compare the row index with their pending
+positions one cycle ahead of the read data, and add the written row one edge after the write. The 13 fill cycles of
+a row pass are the 12 edges of the trip and the lane update.
+
+Size
+----
+
+========================  ==============================================================  ===============
+module                    function                                                        estimated cells
+========================  ==============================================================  ===============
+``input_packer``          frame checks, beat assembly, write ports of the loading copy     1,500
+``frame_control``         schedule, copy rotation, pass counters, counters                 1,000
+``row_datapath``          read mux, lane corrections, held row, update, write data         8,000
+``syndrome_tree``         four quarter syndromes and their sum                             2,500
+``ebch_decoder``          pipelined component decoder                                      1,500 each
+``soft_select``           masked minimum of reliabilities                                  2,000
+``column_lanes``          256 lanes: syndrome, two pending corrections, failure flag       28,000
+``column_decoder_pool``   ``N`` decoders on the lanes' chains, failed-column count         6,000 (N = 4)
+``output_stage``          output registers at the east edge                                800
+``ring_node``             ring protocol and register file                                  1,000
+``ring_cdc``              control and status crossings                                     500
+========================  ==============================================================  ===============
+
+The estimate is about 52,000 cells and 15,000 flip-flops, 9,216 of them in the lanes. ``N`` is set from the first
+synthesis to the value whose count lies nearest 52,000.
+
+Floorplan
+---------
+
+The starting area counts the netlist that enters placement (scan flops included) plus the macros. About 9,000 um2 of
+cells and 19,663 um2 of macros (fourteen of 16.72 x 84.0 um) give a core of about 62,000 um2 at 46%, so the die is
+near 356 x 178 um. The outline is a rectangle twice as wide as tall and is fixed from the measured area at RTL freeze.
+
+Macros stand upright with their pins (M4, on the left edge of the macro) facing east or west. Two macros stacked
+fill 168 um, which the core height allows. Columns pair up face to face around a channel and stand back to back
+otherwise. Half 0 is the lower macro of each bit column, so the lanes for positions 0 to 127 lie in the south.
+
+==============  ==================================================================================
+x (um)          content
+==============  ==================================================================================
+0 to 16         input packer, demapper pins
+16 to 68        reliability columns for quarters 0 and 2, frames 0 and 1, around a soft-select channel
+68 to 141       write-bus pipeline, keep-out (106 to 130), ring node on the north side
+141 to 177      bit column c2 (pins west) and bit column c0 (pins east), back to back
+177 to 272      row datapath, syndrome trees, decoders and lanes, aligned with the bits in y
+272 to 289      bit column c1 (pins west)
+291 to 343      reliability columns for quarters 1 and 3 around their soft-select channel
+343 to 356      output registers, output pins
+==============  ==================================================================================
+
+The keep-out for the chip's thermal and process monitor is 24 x 24 um, centred on the horizontal midline a third of
+the die width in from the west edge. It holds a placement blockage and routing blockages on M1 to M4, and the rails
+are cut there. The input bus runs east past it on M2 to M6 and over the macros on M6.
+
+Clocks and power
+----------------
+
+``dsp_clk`` is built from the south centre. The SRAM clock pins are taken off the tree while it is built and joined
+to the register tree afterwards, and clock wires are estimated on M5. ``ring_clk`` has its own small tree on the
+north side. The power grid has M1 and M2 rails, M5 and M6 straps across the core and over the macros (which reach
+their M4 pins), and M8 and M9 straps, with the block's supply pins on M9. Signals use M1 to M7.
