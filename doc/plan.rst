@@ -217,3 +217,21 @@ Clocks and power
 to the register tree afterwards, and clock wires are estimated on M5. ``ring_clk`` has its own small tree on the
 north side. The power grid has M1 and M2 rails, M5 and M6 straps across the core and over the macros (which reach
 their M4 pins), and M8 and M9 straps, with the block's supply pins on M9. Signals use M1 to M7.
+
+Late changes
+------------
+
+Two functional changes are expected after the netlist is frozen, and room for up to 150 cells is kept beside the
+flip path and the ring node.
+
+ECO 1 suppresses the soft-aided flip in any iteration whose failed-column count, from the column pass before it,
+exceeds eight, because flips in heavily failed frames feed miscorrections. The 9-bit count register and the
+per-iteration flip-enable register stand next to each other in ``row_datapath`` for this reason.
+
+ECO 2 adds a sticky flag in ``ring_node``, on ``ring_clk``, that reports a frame which left the output pass with a
+component still failing. It is set when the ring-side copy of the failed-frame sequence (``STATUS`` bits 3:2)
+changes to a nonzero value, cleared when a read of ``STATUS`` is served, and a set wins over a clear in the same
+cycle. The sequence is used instead of the failed-frame counter because a counter clear can return the counter to
+the value the ring side last saw, so a failure between two transfers would go unseen. The sequence is not touched
+by counter clear and is zero only after a DSP reset, which is not a failure. The flag needs no new crossing and
+about 20 cells.
