@@ -233,5 +233,6 @@ component still failing. It is set when the ring-side copy of the failed-frame s
 changes to a nonzero value, cleared when a read of ``STATUS`` is served, and a set wins over a clear in the same
 cycle. The sequence is used instead of the failed-frame counter because a counter clear can return the counter to
 the value the ring side last saw, so a failure between two transfers would go unseen. The sequence is not touched
-by counter clear and is zero only after a DSP reset, which is not a failure. The flag needs no new crossing and
+by counter clear and is zero only after a DSP reset, which is not a failure. Frames leave at least 1,184 cycles apart, far longer
+than a status transfer, so the sequence never steps twice between two transfers. The flag needs no new crossing and
 about 20 cells.
