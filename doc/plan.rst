@@ -84,9 +84,15 @@ Output pass
    syndrome trees and every column through the lanes. The frame leaves failing when any row or column of the word
    as sent has a nonzero syndrome or odd parity.
 
+Every column pass overwrites each lane's pending corrections and failure flag, so a lane that fails holds no
+correction. Parity columns are candidates for the soft-aided flip like any other. A flipped row is written and fed
+to the lanes as flipped, and it still counts as failed in that pass.
+
 The lane term for row ``r`` is ``(alpha^r, alpha^(3r), 1)`` for ``r < 255`` and ``(0, 0, 1)`` for row 255. The
 number of corrections counted for a frame is the sum of the error positions returned by rows and columns that
-decode, plus one for each soft-aided flip. The failed-row count of the last row pass and the failed-column count of
+decode, plus one for each soft-aided flip. Positions are counted when a decoder returns them, so the corrections of the
+third column pass count although they are applied in the output pass, and a miscorrection counts like any other.
+The failed-row count of the last row pass (over all 256 rows) and the failed-column count of
 the last column pass are published with the frame.
 
 A Python model of this section, ``model/fec_model.py``, writes the test frames and their expected results.
