@@ -104,7 +104,8 @@ addr     name                    access  reset         content
 ``STATUS`` bit 0 is 1 while the decoder is in reset or not yet ready. Bit 1 is the soft-aided setting held on the DSP
 side. Bits 3:2 are the failed-frame sequence, which is 0 after a DSP reset and then steps 1, 2, 3, 1, 2, 3 with each
 frame that leaves failing, and which counter clear does not touch. The other bits read 0. The four counters are 32
-bits wide and wrap.
+bits wide and wrap. ``FRAMES_DECODED``, ``FRAMES_FAILED`` and ``CORRECTIONS`` step once for each frame, in the
+cycle after its output pass, so a read never shows part of a frame. ``FRAMING_ERRORS`` steps as the errors occur.
 
 Writing 1 to ``CONTROL`` bit 1 requests a counter clear. The bit reads 1 from that write until the DSP side has
 acknowledged a transfer that carried it. The DSP side clears the four counters and ``LAST_COUNTS`` once for each
