@@ -65,7 +65,9 @@ Each frame leaves as 239 rows in 239 consecutive cycles, row 0 with ``out_sof`` 
 
 When the decoder is free, ``out_sof`` is high in cycle ``B + K`` where cycle ``B`` carried the frame's last beat and
 ``K = 3 x (275 + ceil(256/N)) + 8`` with ``N`` = ``COL_DECODERS`` (``K`` = 1,025 for ``N`` = 4). A frame whose
-load completes while the previous one is still decoding starts when the previous output pass has ended. With
+load completes while the previous one is still decoding starts when the previous output pass has ended, and its
+``out_sof`` then comes exactly one frame length of the plan's schedule after the previous one (1,280 cycles for
+``N`` = 4). With
 frames at the minimum spacing, a frame leaves every 1,536 cycles.
 
 Register ring
@@ -91,7 +93,7 @@ Registers
 addr     name                    access  reset         content
 =======  ======================  ======  ============  =======================================================
 0x0      ``ID``                  RO      0xFEC5_01NN   block code 0xFEC5, revision 0x01, ``NN`` = ``COL_DECODERS``
-0x1      ``CONTROL``             RW      0x0000_0001   bit 0 soft-aided step on, bit 1 counter clear
+0x1      ``CONTROL``             RW      0x0000_0001   bit 0 soft-aided step on, bit 1 counter clear, 31:2 read 0
 0x2      ``STATUS``              RO                    see below
 0x3      ``FRAMES_DECODED``      RO                    frames that left the output pass
 0x4      ``FRAMES_FAILED``       RO                    frames that left failing
@@ -147,7 +149,7 @@ at least four cycles of its clock.
 ==============  ========================================================================================
 reset           effect
 ==============  ========================================================================================
-``dsp_rst_n``   Clears the decoder, drops every frame in progress, clears the counters and the failed-frame
+``dsp_rst_n``   Clears the decoder, drops every frame in progress, clears the counters, ``LAST_COUNTS`` and the failed-frame
                 sequence, and returns the DSP copy of the configuration to the default until the next
                 transfer. The ring side keeps its last copy of the status, and ``STATUS`` bit 0 reads 1.
 ``ring_rst_n``  Clears the ring node and returns ``CONTROL`` to 0x0000_0001, which the decoder takes at its

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 repo="$(cd "$(dirname "$0")/../.." && pwd)"
-build="${BUILD:-/var/cache/fec_slice/core}"
+build="${CORE_BUILD:-$repo/build/unit/core}"
 kit_ram="${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/fakeram_256x128.v"
 mkdir -p "$build"
 

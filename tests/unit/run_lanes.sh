@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=${LANES_BUILD:-$root/build/lanes}
+build=${LANES_BUILD:-$root/build/unit/lanes}
 decoder_counts=${LANES_DECODERS:-"2 3 4 5 6 7 8"}
 mkdir -p "$build"
 

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${RING_BUILD:-$root/build/unit_ring}
+build=${RING_BUILD:-$root/build/unit/ring}
 seed=${SEED:-1}
 rtl="$root/rtl/sync_cell.v $root/rtl/reset_ready.v $root/rtl/ring_node.v $root/rtl/ring_cdc.v"
 bench="$root/tests/unit/ring_tb.v"

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run one named check, keeping its log
+check() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "ci: $name started"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED in $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Fail on a sign-off verdict other than the expected ones
+verdict() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.raw" 2>&1
+  local status=$?
+  cat "$log.raw"
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log.raw" && [ "$status" -eq 0 ]
+}
+
+# Start the flow through placement beside the functional checks
+echo "ci: flow through placement started in the background"
+flow_start=$(date +%s)
+( make flow && make check-floorplan ) > "$out/flow.log" 2>&1 &
+flow_pid=$!
+
+# Model and test frames
+check model python3 model/test_model.py
+check cases python3 model/gen_cases.py --check
+
+# Unit tests
+check unit_arith bash tests/unit/run_arith.sh
+check unit_ring bash tests/unit/run_ring.sh
+check unit_core bash tests/unit/run_core.sh
+check unit_lanes env LANES_DECODERS="2 3 8" bash tests/unit/run_lanes.sh
+
+# Lock, design description, bench and mutants
+check function verdict "$out/function" signoff/fec_slice.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# Flow through placement and the floorplan targets
+if wait "$flow_pid"; then
+  passed=$((passed + 1))
+  echo "ci: flow and floorplan checks passed in $(( $(date +%s) - flow_start )) s"
+  grep -E '^(synth|floorplan|pdn|scan|place):|^check_floorplan' "$out/flow.log" | sed 's/^/    /'
+else
+  failed=$((failed + 1))
+  echo "ci: flow FAILED, last lines of $out/flow.log:"
+  tail -n 40 "$out/flow.log" | sed 's/^/    /'
+fi
+
+# Constraints and taps on the placed database
+check early verdict "$out/early" signoff/fec_slice.toml --early build/fec_slice/5_place.odb --out build/signoff/ci_early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
