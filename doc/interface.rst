@@ -41,16 +41,16 @@ A frame is 1,024 beats, row-major, four beats per row. Beat ``4r+q`` carries pos
 the least reliable. ``dm_sof`` is high with beat 0 and low otherwise. Valid cycles may be spread anywhere, and
 there is no backpressure.
 
-==========================================================  =============================================
-case                                                        outcome
-==========================================================  =============================================
-start of frame, first since the domain became ready         accepted, beat 0 of a new frame
-start of frame 1,536 or more cycles after the last accepted  accepted, beat 0 of a new frame
-start of frame fewer than 1,536 cycles after it              rejected, the beat is dropped and counted
-any start of frame while a frame has fewer than 1,024 beats  the incomplete frame is aborted and counted
-beat without ``dm_sof`` while no frame is loading            dropped and counted
-beat while the domain is in reset or not ready               ignored, not counted
-==========================================================  =============================================
+============================================================  ===========================================
+case                                                          outcome
+============================================================  ===========================================
+start of frame, first since the domain became ready           accepted, beat 0 of a new frame
+start of frame 1,536 or more cycles after the last accepted   accepted, beat 0 of a new frame
+start of frame fewer than 1,536 cycles after it               rejected, the beat is dropped and counted
+any start of frame while a frame has fewer than 1,024 beats   the incomplete frame is aborted and counted
+beat without ``dm_sof`` while no frame is loading             dropped and counted
+beat while the domain is in reset or not ready                ignored, not counted
+============================================================  ===========================================
 
 A start of frame that aborts a frame and is itself rejected counts twice. After an abort the next accepted frame
 loads into the same bit copy and reliability set. The framing-error counter adds one for each aborted frame and one
