@@ -1,7 +1,7 @@
 // Product-code decoder slice
 
 module fec_slice #(
-  parameter COL_DECODERS = 4
+  parameter COL_DECODERS = 2
 ) (
   input dsp_clk,
   input dsp_rst_n,
