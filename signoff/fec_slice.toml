@@ -18,6 +18,54 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# drivers and loads that the integration notes assume; clock ports first
+[[timing.port]]
+name = "dsp_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
+
+# scan ports: static in the functional mode, driven by the tester in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "dm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram_256x128"
 
