@@ -1,0 +1,89 @@
+# fec_slice implementation
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the OpenROAD flow scripts, which hold the ASAP7 platform)
+endif
+
+include flow/config.mk
+
+BUILD  := build/$(DESIGN_NAME)
+LOGS   := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+export RESULTS_DIR := $(BUILD)
+export REPORTS_DIR := $(BUILD)/reports
+export QT_QPA_PLATFORM := offscreen
+
+# RTL sources
+# design.json lists the sources once it exists, and rtl/*.v stands in before.
+ifneq ($(wildcard design.json),)
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+export RTL_FILES := $(sort $(wildcard rtl/*.v))
+endif
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: all flow synth floorplan pdn scan place check-floorplan clean
+
+all: flow
+
+flow: place
+
+# Stage runner
+# A stage runs when the hash of its input files and settings differs from the
+# one stamped by its last good run, or when its output is missing. Dates play
+# no part, so a fresh checkout of unchanged files rebuilds nothing.
+# Arguments: name, input files, setting names, output, command.
+define stage
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS_DIR)
+	@hash=$$( { sha256sum $(2); echo '$(foreach name,$(3),$(name)=$($(name)))'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(4) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	  rm -f $(STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  if $(5) > $(LOGS)/$(1).log 2>&1; then \
+	    echo "$$hash" > $(STAMPS)/$(1); \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 20 $(LOGS)/$(1).log; \
+	    echo "$(1): failed"; \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
+# Stage inputs
+SHARED_TCL       := flow/libraries.tcl flow/parasitics.tcl
+SDC              := constraints/flow.sdc constraints/func.sdc
+SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl $(SHARED_TCL)
+PDN_INPUTS       := $(BUILD)/2_floorplan.odb flow/pdn.tcl
+SCAN_INPUTS      := $(BUILD)/3_pdn.odb $(REPORTS_DIR)/sync_cells.txt flow/scan.tcl $(SHARED_TCL)
+PLACE_INPUTS     := $(BUILD)/4_scan.odb flow/place.tcl $(SHARED_TCL) $(SDC)
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) RTL_FILES,$(BUILD)/synth.v,$(YOSYS) -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS),$(BUILD)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(PDN_INPUTS),$(PDN_SETTINGS),$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+scan: pdn
+	$(call stage,scan,$(SCAN_INPUTS),$(SCAN_SETTINGS),$(BUILD)/4_scan.odb,$(OPENROAD) flow/scan.tcl)
+
+place: scan
+	$(call stage,place,$(PLACE_INPUTS),$(PLACE_SETTINGS),$(BUILD)/5_place.odb,$(OPENROAD) flow/place.tcl)
+
+# Floorplan and scan targets
+# CHECK_DB names another placed database to judge.
+CHECK_DB ?= $(BUILD)/5_place.odb
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
