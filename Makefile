@@ -24,7 +24,7 @@ endif
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan pdn scan place check-floorplan clean
+.PHONY: all flow synth floorplan pdn scan place check-floorplan clean ci test cases cases-check bench picture
 
 all: flow
 
@@ -87,3 +87,34 @@ check-floorplan:
 
 clean:
 	rm -rf $(BUILD)
+
+# Test frames
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+# Model and unit tests
+test:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	bash tests/unit/run_arith.sh
+	bash tests/unit/run_lanes.sh
+	bash tests/unit/run_ring.sh
+	bash tests/unit/run_core.sh
+
+# Bench, coverage and mutants on the RTL
+bench:
+	signoff run signoff/fec_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
+
+# Layout picture of the placed design for the README (needs ImageMagick)
+PICTURE_DB ?= $(BUILD)/5_place.odb
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_RESOLUTION=0.25 PICTURE_PNG=$(REPORTS_DIR)/picture_full.png \
+	  $(OPENROAD) scripts/picture.tcl
+	convert $(REPORTS_DIR)/picture_full.png -resize 900x -colors 64 runs/fec_slice_place.png
