@@ -112,7 +112,7 @@ the ECO cell counts held.
      - serious
      - ``STATUS`` bits 3:2 carry a failed-frame sequence that counter clear does not touch, and ECO 2 sets its flag
        when the ring-side copy changes to a nonzero value.
-     - bench ``directed`` (sequence read back), ECO 2 bench cases with the ECO
+     - bench ``lanes`` (four failing frames step the sequence 1, 2, 3, 1), ECO 2 bench cases with the ECO
    * - 16
      - A DSP reset during a status transfer lets the DSP side reload the held word while the ring side captures
        it, so the ring side keeps a mixed word.
