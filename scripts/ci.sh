@@ -52,6 +52,9 @@ check unit_ring bash tests/unit/run_ring.sh
 check unit_core bash tests/unit/run_core.sh
 check unit_lanes env LANES_DECODERS="2 3 8" bash tests/unit/run_lanes.sh
 
+# Four-state reset check
+check reset_xcheck bash scripts/reset_xcheck.sh
+
 # Lock, design description, bench and mutants
 check function verdict "$out/function" signoff/fec_slice.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci_function
 
@@ -65,6 +68,9 @@ else
   echo "ci: flow FAILED, last lines of $out/flow.log:"
   tail -n 40 "$out/flow.log" | sed 's/^/    /'
 fi
+
+# Shift through every scan chain of the placed netlist
+check scan_flush bash scripts/scan_flush.sh build/fec_slice/5_place.odb
 
 # Constraints and taps on the placed database
 check early verdict "$out/early" signoff/fec_slice.toml --early build/fec_slice/5_place.odb --out build/signoff/ci_early
