@@ -83,7 +83,7 @@ place: scan
 # CHECK_DB names another placed database to judge.
 CHECK_DB ?= $(BUILD)/5_place.odb
 check-floorplan:
-	CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(BUILD)/4_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -169,31 +169,39 @@ a row pass are the 12 edges of the trip and the lane update.
 Size
 ----
 
-========================  ==============================================================  ===============
-module                    function                                                        estimated cells
-========================  ==============================================================  ===============
-``input_packer``          frame checks, beat assembly, write ports of the loading copy     1,500
-``frame_control``         schedule, copy rotation, pass counters, counters                 1,000
-``row_datapath``          read mux, lane corrections, held row, update, write data         8,000
-``syndrome_tree``         four quarter syndromes and their sum                             2,500
-``ebch_decoder``          pipelined component decoder                                      1,500 each
-``soft_select``           masked minimum of reliabilities                                  2,000
-``column_lanes``          256 lanes: syndrome, two pending corrections, failure flag       28,000
-``column_decoder_pool``   ``N`` decoders on the lanes' chains, failed-column count         6,000 (N = 4)
-``output_stage``          output registers at the east edge                                800
-``ring_node``             ring protocol and register file                                  1,000
-``ring_cdc``              control and status crossings                                     500
-========================  ==============================================================  ===============
+The first synthesis (run 001 of ``runs/``) counted each unit. The plan's estimates stand beside the counts of run
+003, at two column decoders.
 
-The estimate is about 52,000 cells and 15,000 flip-flops, 9,216 of them in the lanes. ``N`` is set from the first
-synthesis to the value whose count lies nearest 52,000.
+========================  ==============================================================  =========  ========
+module                    function                                                        estimate   counted
+========================  ==============================================================  =========  ========
+``input_packer``          frame checks, beat assembly, write ports of the loading copy     1,500      1,934
+``frame_control``         schedule, copy rotation, pass counters, counters                 1,000      1,123
+``row_datapath``          read mux, lane corrections, held row, update, write data         8,000      14,094
+``syndrome_tree``         four quarter syndromes and their sum                             2,500      1,584
+``ebch_decoder``          pipelined component decoder, for rows                            1,500      1,721
+``soft_select``           masked minimum of reliabilities                                  2,000      3,050
+``column_lanes``          256 lanes: syndrome, two pending corrections, failure flag       28,000     34,200
+``column_decoder_pool``   ``N`` decoders on the lanes' chains, failed-column count         6,000      3,491
+``output_stage``          output registers at the east edge                                800        780
+``ring_node``             ring protocol and register file                                  1,000      296
+``ring_cdc``              control and status crossings                                     500        1,371
+clock gates                                                                                           280
+========================  ==============================================================  =========  ========
+
+The estimate was about 52,000 cells and 15,000 flip-flops. Synthesis counts 64,009 cells with the fourteen macros
+at ``N`` = 2 and 67,469 at ``N`` = 4, and 17,733 flip-flops. Each decoder adds about 1,700 cells, so no value of
+``N`` from 2 to 8 comes near 52,000, and ``N`` = 2 comes nearest. The planned size is therefore about 64,000 cells.
+The excess lies in the row datapath, whose 12-edge trip holds the row, its corrections and its reliabilities for
+eight stages, and in the lanes.
 
 Floorplan
 ---------
 
-The starting area counts the netlist that enters placement (scan flops included) plus the macros. About 9,000 um2 of
-cells and 19,663 um2 of macros (fourteen of 16.72 x 84.0 um) give a core of about 62,000 um2 at 46%, so the die is
-near 356 x 178 um. The outline is a rectangle twice as wide as tall and is fixed from the measured area at RTL freeze.
+The starting area counts the netlist plus the macros. Synthesis gives 9,976 um2 of cells and the macros 19,663 um2
+(fourteen of 16.72 x 84.0 um), which at 46% make a core of about 64,400 um2. With a 2.16 um margin the die is
+365.58 x 182.79 um (run 003), against the 356 x 178 um that the first estimate of 9,000 um2 gave. The outline is a
+rectangle twice as wide as tall and is fixed from the measured area at RTL freeze.
 
 Macros stand upright with their pins (M4, on the left edge of the macro) facing east or west. Two macros stacked
 fill 168 um, which the core height allows. Columns pair up face to face around a channel and stand back to back

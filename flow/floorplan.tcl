@@ -19,11 +19,16 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Measure the synthesized area
+# Measure the area that enters placement
+# Each flop counts as the scan flop that replaces it, because the starting
+# utilization is that of the scan netlist.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx\d_ASAP7_75t_(\w+)$} [$master getName] -> vt]} {
+    set master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

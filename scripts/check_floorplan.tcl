@@ -34,8 +34,8 @@ check setting_chains [expr {$::env(SCAN_CHAINS) == 16 && $::env(SCAN_RING_CHAIN)
   "$::env(SCAN_CHAINS) chains, ring clock on chain $::env(SCAN_RING_CHAIN)"
 
 # Check the starting utilization
-# It counts the cells and macros that entered the floorplan, taps aside,
-# against the core of the floorplan database.
+# It counts the cells and macros of the scan netlist that enters placement,
+# taps aside, against the core.
 set start [odb::dbDatabase_create]
 odb::read_db $start $::env(FLOORPLAN_DB)
 set start_block [[$start getChip] getBlock]
