@@ -62,7 +62,9 @@
       "+test=framing",
       "+test=ring",
       "+test=latency",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=targeted",
+      "+test=clear_timing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -224,6 +224,124 @@ def directed_off_set():
     return "directed_off", False, frames
 
 
+# Frames aimed at single lanes and at the levels of the soft-aided selection
+def row_codeword(rng):
+    """Return six information rows whose lane terms cancel, so a column with errors in exactly these rows decodes clean."""
+    while True:
+        rows = rng.sample(range(model.INFO_BITS), 4)
+        syndrome = 0
+        for r in rows:
+            syndrome ^= model.LANE_TERM[r]
+        pair = model.decode_lane(syndrome)
+        if pair and len(pair) == 2 and all(r < model.INFO_BITS and r not in rows for r in pair):
+            return sorted(rows + list(pair))
+
+
+def lane_errors(rng, rows, exclude=()):
+    """Give every column outside four block columns one error in a row that never decodes.
+
+    The block columns hold errors in all six rows, which form a codeword of the column code, so they decode clean
+    and the rows keep four errors each after the first column pass. Every other column holds a single error, so
+    the whole frame hangs on each lane decoding that error in the first column pass.
+    """
+    while True:
+        block = sorted(rng.sample([c for c in range(ROWS) if c not in exclude], 4))
+        if model.decode_word(sum(1 << c for c in block)) is None:
+            break
+    singles = [c for c in range(ROWS) if c not in block]
+
+    # Keep every row's first-pass weight odd, which only a rare single-error pattern can pass for
+    while True:
+        rng.shuffle(singles)
+        errors = block_errors(rows, block)
+        first = 0
+        for row, count in zip(rows, (41, 43, 41, 43, 41, 43)):
+            errors |= {(row, c) for c in singles[first:first + count]}
+            first += count
+        words = [sum(1 << c for r, c in errors if r == row) for row in rows]
+        if all(model.decode_word(word) is None for word in words):
+            return block, errors
+
+
+def square_errors(rng):
+    """Place 85 squares of 3 x 3 errors on 255 rows and 255 columns, every row and column failing alone."""
+    while True:
+        rows = rng.sample(range(ROWS), 3 * 85)
+        columns = rng.sample(range(ROWS), 3 * 85)
+        squares = [(rows[3 * k:3 * k + 3], columns[3 * k:3 * k + 3]) for k in range(85)]
+        if all(model.decode_word(sum(1 << c for c in square_columns)) is None
+               and model.decode_word(sum(1 << r for r in square_rows)) is None
+               for square_rows, square_columns in squares):
+            return squares
+
+
+def square_frame(rng, squares):
+    """Steer every flip of the second row pass onto the row's own square column.
+
+    That column holds reliability 2 and every other position 3, so each column is the lowest entry of a row
+    once, alone at level 2 in its group of eight, with groups holding only level 3 on either side.
+    """
+    errors = set()
+    reliability = [[3] * ROWS for _ in range(ROWS)]
+    for square_rows, square_columns in squares:
+        errors |= block_errors(square_rows, square_columns)
+        for row, column in zip(square_rows, square_columns):
+            reliability[row][column] = 2
+    codeword = random_codeword(rng)
+    hard = list(codeword)
+    for r, c in errors:
+        hard[r] ^= 1 << c
+    return Frame(codeword, hard, reliability)
+
+
+def targeted_set():
+    rng = random.Random(6006)
+    frames = []
+
+    # Add two frames with a single error in every lane, block columns apart
+    used = ()
+    for _ in range(2):
+        rows = row_codeword(rng)
+        block, errors = lane_errors(rng, rows, exclude=used)
+        used = tuple(block)
+        frame = build_frame(rng, errors)
+        result = model.decode_frame(frame.hard, frame.reliability, True)
+        assert result.failing and result.failed_rows == 6 and result.failed_columns == 0
+        assert len(result.column_corrections[0]) == ROWS - 4 and not any(result.soft_flips)
+        frames.append(frame)
+
+    # Add two frames of squares broken by flips at level 2, missing different columns
+    missing = None
+    while len(frames) < 4:
+        squares = square_errors(rng)
+        left = set(range(ROWS)) - {c for _, square_columns in squares for c in square_columns}
+        if left == missing:
+            continue
+        missing = left
+        frame = square_frame(rng, squares)
+        result = model.decode_frame(frame.hard, frame.reliability, True)
+        own = {(r, c) for square_rows, square_columns in squares for r, c in zip(square_rows, square_columns)}
+        assert set(result.soft_flips[1]) == own and decodes_to_codeword(frame, result)
+        frames.append(frame)
+
+    # Add a square whose rows hold reliability 3 in every failed column, none at the start of a group
+    while True:
+        square_rows = rng.sample(range(ROWS), 3)
+        square_columns = sorted(rng.sample([c for c in range(ROWS) if c % 8], 3))
+        if len({c // 8 for c in square_columns}) == 3:
+            break
+    square = block_errors(square_rows, square_columns)
+    crossing = block_errors(square_rows, range(ROWS)) | block_errors(range(ROWS), square_columns)
+    overrides = {(r, c): 3 for r, c in square}
+    frame = build_frame(rng, square | random_errors(rng, 5, exclude=crossing), overrides)
+    result = model.decode_frame(frame.hard, frame.reliability, True)
+    assert set(result.soft_flips[1]) == {(r, square_columns[0]) for r in square_rows}
+    assert decodes_to_codeword(frame, result)
+    frames.append(frame)
+
+    return "targeted", True, frames
+
+
 def input_lines(frame):
     for r in range(ROWS):
         for quarter in range(4):
@@ -253,7 +371,7 @@ def write_set(folder, name, soft_aided, frames, results):
 
 def generate(folder):
     folder.mkdir(parents=True, exist_ok=True)
-    for builder in (workload_set, random_set, hard_set, directed_set, directed_off_set):
+    for builder in (workload_set, random_set, hard_set, directed_set, directed_off_set, targeted_set):
         name, soft_aided, frames = builder()
         results = [model.decode_frame(frame.hard, frame.reliability, soft_aided) for frame in frames]
         write_set(folder, name, soft_aided, frames, results)

@@ -9,9 +9,10 @@ module fec_slice_tb;
   localparam int SET_HARD = 2;
   localparam int SET_DIRECTED = 3;
   localparam int SET_DIRECTED_OFF = 4;
-  localparam int SETS = 5;
-  localparam int FRAMES = 25;
-  localparam int BUILT = 7;
+  localparam int SET_TARGETED = 5;
+  localparam int SETS = 6;
+  localparam int FRAMES = 30;
+  localparam int BUILT = 9;
   localparam int TABLE_FRAMES = FRAMES + BUILT;
   localparam int BEATS = 1024;
   localparam int ROWS = 239;
@@ -108,6 +109,8 @@ module fec_slice_tb;
   localparam int BUILT_ROW_ONLY = 4;
   localparam int BUILT_DOUBLE_THIRD = 5;
   localparam int BUILT_DOUBLE_FOURTH = 6;
+  localparam int BUILT_PAIR_ON = 7;
+  localparam int BUILT_PAIR_OFF = 8;
   logic [255:0] built_hard [0:255];
   logic [511:0] built_rel [0:255];
 
@@ -130,11 +133,17 @@ module fec_slice_tb;
 
   // Frames expected at the output, in order
   int queue_frame [0:QUEUE-1];
+  int queue_alternate [0:QUEUE-1];
+  int next_alternate;
   longint queue_last [0:QUEUE-1];
   int queue_head;
   int queue_tail;
   int out_row;
   int out_frame;
+  int out_alternate;
+  bit out_primary_match;
+  bit out_alternate_match;
+  int left_frame [0:QUEUE-1];
   bit have_previous_sof;
   longint previous_sof;
   int latency_checked;
@@ -153,6 +162,10 @@ module fec_slice_tb;
   longint soft_changed;
   bit framing_checked;
   bit corrections_loose;
+  bit counters_by_run;
+  int trials_judged;
+  int trials_near;
+  int trials_taken;
   int check_epoch;
 
   // Counter checks after each frame
@@ -214,7 +227,8 @@ module fec_slice_tb;
       SET_RANDOM: return 6;
       SET_HARD: return 12;
       SET_DIRECTED: return 15;
-      default: return 23;
+      SET_DIRECTED_OFF: return 23;
+      default: return 25;
     endcase
   endfunction
 
@@ -224,7 +238,8 @@ module fec_slice_tb;
       SET_RANDOM: return 6;
       SET_HARD: return 3;
       SET_DIRECTED: return 8;
-      default: return 2;
+      SET_DIRECTED_OFF: return 2;
+      default: return 5;
     endcase
   endfunction
 
@@ -234,7 +249,8 @@ module fec_slice_tb;
       SET_RANDOM: return "random";
       SET_HARD: return "hard";
       SET_DIRECTED: return "directed";
-      default: return "directed_off";
+      SET_DIRECTED_OFF: return "directed_off";
+      default: return "targeted";
     endcase
   endfunction
 
@@ -370,6 +386,19 @@ module fec_slice_tb;
         end
         result = {32'd0, 1'b1, 6'd0, 9'd6, 7'd0, 9'd0};
       end
+      // One 3 x 3 square, decoded with and without the soft-aided step. Each square row holds 0 at its own error
+      // and 3 at the other two, so the second row pass flips exactly the square and column pass 2 clears the rest
+      BUILT_PAIR_ON, BUILT_PAIR_OFF: begin
+        for (int i = 0; i < 3; i++) begin
+          row = 70 * (i + 1);
+          for (int j = 0; j < 3; j++) begin
+            column = (j == 0) ? 33 : (j == 1) ? 99 : 180;
+            built_error(row, column);
+            built_rel[row][2 * column +: 2] = (i == j) ? 2'd0 : 2'd3;
+          end
+        end
+        result = (kind == BUILT_PAIR_ON) ? {32'd9, 32'd0} : {32'd0, 1'b1, 6'd0, 9'd3, 7'd0, 9'd3};
+      end
       default: begin
         fail($sformatf("no frame of kind %0d", kind));
         result = '0;
@@ -381,7 +410,7 @@ module fec_slice_tb;
       for (int q = 0; q < 4; q++)
         beat_table[slot * BEATS + 4 * r + q] = {built_rel[r][128 * q +: 128], built_hard[r][64 * q +: 64]};
     for (int r = 0; r < ROWS; r++)
-      row_table[slot * ROWS + r] = (kind == BUILT_ROW_ONLY) ? {1'b0, built_hard[r][238:0]} : '0;
+      row_table[slot * ROWS + r] = (kind == BUILT_ROW_ONLY || kind == BUILT_PAIR_OFF) ? {1'b0, built_hard[r][238:0]} : '0;
     result_table[slot] = result;
   endtask
 
@@ -460,6 +489,8 @@ module fec_slice_tb;
     if (queue_tail - queue_head >= QUEUE) fail("expected-frame queue overflow");
     queue_frame[queue_tail % QUEUE] = frame;
     queue_last[queue_tail % QUEUE] = last_beat;
+    queue_alternate[queue_tail % QUEUE] = next_alternate;
+    next_alternate = -1;
     queue_tail++;
   endtask
 
@@ -543,6 +574,9 @@ module fec_slice_tb;
         return;
       end
       out_frame = queue_frame[queue_head % QUEUE];
+      out_alternate = queue_alternate[queue_head % QUEUE];
+      out_primary_match = 1'b1;
+      out_alternate_match = out_alternate >= 0;
       if (!out_sof)
         fail($sformatf("first row of %s without out_sof", frame_name(out_frame)));
       if (!have_previous_sof || queue_last[queue_head % QUEUE] >= previous_sof + 262) begin
@@ -564,7 +598,16 @@ module fec_slice_tb;
     if (out_eof != (out_row == ROWS - 1))
       fail($sformatf("out_eof %0b with row %0d of %s", out_eof, out_row, frame_name(out_frame)));
     expected = row_table[out_frame * ROWS + out_row][238:0];
-    if (out_data != expected) begin
+
+    // Judge a frame with two accepted outcomes as a whole
+    if (out_alternate >= 0) begin
+      if (out_data != expected)
+        out_primary_match = 1'b0;
+      if (out_data != row_table[out_alternate * ROWS + out_row][238:0])
+        out_alternate_match = 1'b0;
+      if (out_row == ROWS - 1 && !out_primary_match && !out_alternate_match)
+        fail($sformatf("the output matches neither %s nor %s", frame_name(out_frame), frame_name(out_alternate)));
+    end else if (out_data != expected) begin
       logic [238:0] difference;
       string where;
       int shown;
@@ -581,7 +624,7 @@ module fec_slice_tb;
     out_row++;
     if (out_row == ROWS) begin
       out_row = 0;
-      frame_left(out_frame);
+      frame_left((out_primary_match || !out_alternate_match) ? out_frame : out_alternate);
     end
   endtask
 
@@ -595,14 +638,17 @@ module fec_slice_tb;
       expected_sequence = (expected_sequence == 2'd3) ? 2'd1 : expected_sequence + 2'd1;
     end
     expected_last = last_counts_of(frame);
+    left_frame[frames_out % QUEUE] = frame;
     frames_out++;
     if (result[31])
       note($sformatf("frame %s out, 239 rows match, leaves failing", frame_name(frame)));
     else
       note($sformatf("frame %s out, 239 rows match", frame_name(frame)));
-    check_frame[check_requested % QUEUE] = frame;
-    check_epochs[check_requested % QUEUE] = check_epoch;
-    check_requested++;
+    if (!counters_by_run) begin
+      check_frame[check_requested % QUEUE] = frame;
+      check_epochs[check_requested % QUEUE] = check_epoch;
+      check_requested++;
+    end
   endtask
 
   // Ring requests
@@ -1416,6 +1462,159 @@ module fec_slice_tb;
     check_counters("at the end");
   endtask
 
+  // Run: a single error in every lane and the soft-aided selection at reliability levels 2 and 3
+  task automatic test_targeted;
+    longint start;
+    longint spacing;
+    int first;
+    int frames;
+    watchdog_cycles = 16000;
+    framing_checked = 1'b1;
+    first = set_first(SET_TARGETED);
+    frames = set_frames(SET_TARGETED);
+    if (result_table[first][31] != 1'b1 || result_table[first][24:16] != 9'd6 || result_table[first + 1][24:16] != 9'd6)
+      fail("targeted frames 0 and 1 do not leave six rows failing");
+    power_up();
+    initial_checks();
+    start = next_cycle() + 16;
+
+    // Space the frames so that every frame's corrections are judged exactly
+    spacing = (latency_k + 450 > SPACING) ? latency_k + 450 : SPACING;
+    for (int index = 0; index < frames; index++) begin
+      send_full(first + index, start);
+      start += spacing;
+    end
+    wait_frames_out(3000);
+    if (checks_full != frames)
+      fail($sformatf("%0d of %0d frames had their corrections judged exactly", checks_full, frames));
+    if (latency_checked != frames)
+      fail($sformatf("latency judged for %0d of %0d frames", latency_checked, frames));
+    ring_cycles(10);
+    check_counters("at the end");
+  endtask
+
+  // Run: the counter clear and the soft-aided setting of one transfer act in the same cycle
+  // The square frame's outcome tells whether the transfer arrived by its decode start, and the framing-error
+  // count tells the cycle of the last clear. A frame that waits for the output pass of the one before it starts
+  // decoding 256 to 262 cycles after that frame's out_sof.
+  task automatic test_clear_timing;
+    localparam int TRIALS = 8;
+    localparam int NEAR = 12;
+    localparam int DECODE_EARLIEST = 256;
+    localparam int DECODE_LATEST = 262;
+    longint start;
+    longint last_clean;
+    longint last_square;
+    longint clean_sof [0:TRIALS-1];
+    longint strays_end [0:TRIALS-1];
+    bit soft_sent [0:TRIALS-1];
+    int clean;
+    clean = set_first(SET_DIRECTED) + 5;
+    watchdog_cycles = 30000;
+    framing_checked = 1'b0;
+    counters_by_run = 1'b1;
+    build_frame(BUILT_PAIR_ON);
+    build_frame(BUILT_PAIR_OFF);
+    power_up();
+    initial_checks();
+    trials_judged = 0;
+    trials_near = 0;
+    trials_taken = 0;
+    start = next_cycle() + 16;
+
+    // Step the trials by 3,095 cycles so that the crossing's phase moves against the decode start
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      automatic int index = trial;
+
+      // Load a clean frame slowly, and write a clear with the other setting near the next decode start
+      soft_sent[index] = index % 2 == 1;
+      send_frame(clean, start, BEATS, 1, 1'b1, last_clean);
+      clean_sof[index] = last_clean + latency_k;
+      strays_end[index] = clean_sof[index] + DECODE_LATEST + 40;
+      fork
+        begin
+          at_cycle(clean_sof[index] + 235);
+          post_control({30'd0, 1'b1, soft_sent[index]});
+        end
+      join_none
+
+      // Load the square frame while the clean frame decodes, then the stray beats
+      next_alternate = FRAMES + (soft_sent[index] ? BUILT_PAIR_OFF : BUILT_PAIR_ON);
+      send_frame(FRAMES + (soft_sent[index] ? BUILT_PAIR_ON : BUILT_PAIR_OFF), start + SPACING, BEATS, 0, 1'b1, last_square);
+      if (last_square >= clean_sof[index] + DECODE_EARLIEST)
+        fail("the square frame found the decoder free");
+      for (longint at = last_square + 1; at <= strays_end[index]; at++) begin
+        at_cycle(at);
+        drive_beat(clean, 100, 1'b0);
+      end
+      fork
+        judge_clear_trial(index, clean_sof[index] + DECODE_EARLIEST, clean_sof[index] + DECODE_LATEST, strays_end[index],
+                          strays_end[index] - last_square, soft_sent[index], NEAR);
+      join_none
+      start += 3095;
+    end
+
+    while (trials_judged < TRIALS)
+      @(negedge ring_clk);
+    note($sformatf("%0d of %0d trials took the new soft-aided setting, %0d within %0d cycles of the decode start", trials_taken,
+                   TRIALS, trials_near, NEAR));
+    if (trials_near == 0)
+      fail($sformatf("no trial placed the clear within %0d cycles before a decode start that took its setting", NEAR));
+  endtask
+
+  // Judge one trial of the clear timing run once its square frame has left
+  task automatic judge_clear_trial(input int trial, input longint earliest, input longint latest, input longint strays_end,
+                                   input longint strays, input bit soft_on, input int near);
+    int tickets [0:6];
+    logic [43:0] words [0:6];
+    longint arrival;
+    int square;
+    bit taken;
+    string outcome;
+    while (frames_out < 2 * trial + 2)
+      @(negedge ring_clk);
+    square = left_frame[(2 * trial + 1) % QUEUE];
+    taken = square == FRAMES + (soft_on ? BUILT_PAIR_ON : BUILT_PAIR_OFF);
+    ring_cycles(30);
+    tickets[0] = post_read(ADDR_FRAMING_ERRORS);
+    tickets[1] = post_read(ADDR_CORRECTIONS);
+    tickets[2] = post_read(ADDR_FRAMES_FAILED);
+    tickets[3] = post_read(ADDR_LAST_COUNTS);
+    tickets[4] = post_read(ADDR_FRAMES_DECODED);
+    tickets[5] = post_read(ADDR_STATUS);
+    tickets[6] = post_read(ADDR_CONTROL);
+    for (int index = 0; index < 7; index++)
+      ring_wait(tickets[index], words[index]);
+
+    // The clear takes the increment of its own cycle, so the count starts in the cycle it arrived
+    arrival = strays_end + 1 - longint'(words[0][31:0]);
+    if (words[0][31:0] == 0 || words[0][31:0] > strays)
+      fail($sformatf("trial %0d: FRAMING_ERRORS reads %0d after %0d stray beats and one clear", trial, words[0][31:0], strays));
+    else if (taken && arrival > latest)
+      fail($sformatf("trial %0d: the counters were cleared in cycle %0d, after the decode start that took the soft-aided setting of the same transfer (cycle %0d at the latest)",
+                     trial, arrival, latest));
+    else if (!taken && arrival <= earliest)
+      fail($sformatf("trial %0d: the counters were cleared in cycle %0d, by the decode start that kept the old soft-aided setting (cycle %0d at the earliest)",
+                     trial, arrival, earliest));
+
+    // The clean frame adds nothing but its count, which may come before or after the clear
+    check_value($sformatf("CORRECTIONS after trial %0d", trial), words[1][31:0], result_table[square][63:32]);
+    check_value($sformatf("FRAMES_FAILED after trial %0d", trial), words[2][31:0], {31'd0, result_table[square][31]});
+    check_value($sformatf("LAST_COUNTS after trial %0d", trial), words[3][31:0], last_counts_of(square));
+    if (words[4][31:0] != 1 && words[4][31:0] != 2)
+      fail($sformatf("FRAMES_DECODED after trial %0d reads %0d, expected 1 or 2", trial, words[4][31:0]));
+    check_value($sformatf("STATUS after trial %0d", trial), words[5][31:0], status_word(1'b0, soft_on, expected_sequence));
+    check_value($sformatf("CONTROL after trial %0d", trial), words[6][31:0], {31'd0, soft_on});
+    outcome = taken ? "taken" : "not yet taken";
+    note($sformatf("trial %0d: clear in cycle %0d, %0d cycles from the latest decode start, soft-aided setting %0d %s",
+                   trial, arrival, arrival - latest, soft_on, outcome));
+    if (taken)
+      trials_taken++;
+    if (taken && arrival > latest - near)
+      trials_near++;
+    trials_judged++;
+  endtask
+
   initial begin : main
     // Idle inputs, both resets asserted
     dsp_rst_n = 1'b0;
@@ -1459,6 +1658,8 @@ module fec_slice_tb;
     soft_changed = -1000;
     framing_checked = 1'b0;
     corrections_loose = 1'b0;
+    counters_by_run = 1'b0;
+    next_alternate = -1;
     check_epoch = 0;
     check_requested = 0;
     check_served = 0;
@@ -1504,6 +1705,8 @@ module fec_slice_tb;
       "ring": test_ring();
       "latency": test_latency();
       "lanes": test_lanes();
+      "targeted": test_targeted();
+      "clear_timing": test_clear_timing();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
