@@ -24,7 +24,8 @@ endif
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan pdn scan place check-floorplan clean ci test cases cases-check bench picture
+.PHONY: all flow synth floorplan pdn scan place check-floorplan clean ci test cases cases-check bench picture \
+        cts route finish implement clock-report
 
 all: flow
 
@@ -78,6 +79,36 @@ scan: pdn
 
 place: scan
 	$(call stage,place,$(PLACE_INPUTS),$(PLACE_SETTINGS),$(BUILD)/5_place.odb,$(OPENROAD) flow/place.tcl)
+
+# Stage inputs
+BACKEND_TCL   := flow/libraries.tcl flow/parasitics.tcl
+CTS_INPUTS    := $(BUILD)/5_place.odb flow/cts.tcl $(BACKEND_TCL) $(SDC)
+ROUTE_INPUTS  := $(BUILD)/6_cts.odb flow/route.tcl $(BACKEND_TCL) $(SDC)
+FINISH_INPUTS := $(BUILD)/7_route.odb flow/finish.tcl flow/stream.py $(BACKEND_TCL) $(SDC)
+TIMED         := env CORNERS="$(TIMING_CORNERS)"
+
+PYTHON_EXE ?= python3
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(CTS_SETTINGS),$(BUILD)/6_cts.odb,$(TIMED) $(OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),$(BUILD)/7_route.odb,$(TIMED) $(OPENROAD) flow/route.tcl)
+
+# The GDS is streamed from the final DEF in the same stage, so that it always
+# matches the database.
+finish: route
+	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_SETTINGS),$(BUILD)/final.gds,{ $(TIMED) $(OPENROAD) flow/finish.tcl && \
+	  $(PYTHON_EXE) flow/stream.py --def $(BUILD)/final.def --top $(DESIGN_NAME) --tech $(KLAYOUT_TECH) \
+	  --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --black-box '$(MACRO_NAME)' --out $(BUILD)/final.gds; })
+
+# Skew and insertion delay of every clock at every corner, on the final
+# database and its extracted parasitics
+clock-report:
+	CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef $(TIMED) $(OPENROAD) scripts/clock_report.tcl
+
+# Whole implementation to GDS
+implement: finish
 
 # Floorplan and scan targets
 # CHECK_DB names another placed database to judge.

@@ -57,3 +57,43 @@ export ROUTABILITY_DRIVEN  = 1
 export PLACE_DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 export PLACE_SETTINGS = CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY ROUTABILITY_DRIVEN \
                         PLACE_DONT_USE SLVT_MAX_PCT THREADS
+
+
+# Clock tree
+# Repair from here on sees the slow and the fast corner. The tree is built
+# from LVT buffers, and each SRAM gets a buffer of its own on the register tree.
+export TIMING_CORNERS      = SS FF
+export MIN_CLOCK_LAYER     = M4
+export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER   = BUFx6f_ASAP7_75t_L
+export CTS_SETUP_MARGIN    = 0
+export CTS_HOLD_MARGIN     = 5
+export CTS_HOLD_BUFFER_PCT = 25
+export CTS_SETTINGS = TIMING_CORNERS VT_LIST PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+                      CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
+                      CTS_HOLD_BUFFER_PCT SLVT_MAX_PCT THREADS
+
+# Routing
+# Detailed routing alone may use eight threads.
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export ROUTE_SETUP_MARGIN    = 0
+export ROUTE_HOLD_MARGIN     = 0
+export ROUTE_HOLD_BUFFER_PCT = 5
+export ROUTE_MIN_WNS_PS      = -20
+export ROUTE_THREADS         = 8
+export ROUTE_ITERATIONS      = 64
+export ROUTE_SETTINGS = TIMING_CORNERS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+                        GRT_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_HOLD_BUFFER_PCT \
+                        ROUTE_MIN_WNS_PS ROUTE_THREADS ROUTE_ITERATIONS THREADS
+
+# Finishing
+# Rows are filled with plain filler cells only, because the decap cells carry
+# M1 shapes that the routed wires do not avoid.
+export FILL_CELLS   = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export RCX_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
+export FINAL_SDC    = constraints/func.sdc
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export STREAM_LEFS  = $(TECH_LEF) $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF)
+export STREAM_GDS   = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export FINISH_SETTINGS = TIMING_CORNERS FILL_CELLS RCX_RULES FINAL_SDC KLAYOUT_TECH STREAM_LEFS STREAM_GDS THREADS

@@ -8,7 +8,7 @@ rows. The block is implemented flat on ASAP7 with fourteen 256x128 SRAM macros.
 
 ![placed fec_slice](runs/fec_slice_place.png)
 
-The picture is the placed design of run 003: bit copies c2 and c0 back to back left of the lane array, c1 right of
+The picture is the placed design of run 004: bit copies c2 and c0 back to back left of the lane array, c1 right of
 it, the reliability columns at both ends, and the keep-out west of centre.
 
 ## Status
@@ -18,12 +18,12 @@ full sign-off run are open. Figures below come from commit `HEAD` of this README
 
 | target | specification | measured | source |
 |---|---|---|---|
-| DSP clock, SS 0.63 V 100 C, 5% OCV | 941 ps | placed WNS +72.7 ps, TNS 0 (flow SDC, estimated wires, before the clock tree) | run 003 |
-| cells | about 52,000 (estimate) | 64,009 synthesized, 65,282 placed, `COL_DECODERS` = 2 | run 003 |
+| DSP clock, SS 0.63 V 100 C, 5% OCV | 941 ps | placed WNS +43.0 ps, TNS 0 (flow SDC, estimated wires, before the clock tree) | run 004 |
+| cells | about 52,000 (estimate) | 64,009 synthesized, 65,361 placed, `COL_DECODERS` = 2 | run 004 |
 | throughput | one frame per 1,536 cycles, 45 Gb/s coded | 1,536 cycles, 45.3 Gb/s (bench `workload`) | signoff bench |
-| outline | 2:1 at 46% starting utilization | 365.58 x 182.79 um | run 003 |
-| keep-out | 24 x 24 um, midline, one third in from the west | placed, no cells, M1 to M4 blocked | run 003, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 3.0% | run 003 |
+| outline | 2:1 at 46% starting utilization | 373.14 x 186.57 um, 46.02% of the scan netlist | run 004 |
+| keep-out | 24 x 24 um, midline, one third in from the west | placed, no cells, M1 to M4 blocked | run 004, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 3.0% | run 004 |
 | ring clock, scan shift, hold at FF, IR drop, DRC, LVS | see the specification | not yet measured | |
 
 ## Layout of the repository
