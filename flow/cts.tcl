@@ -34,6 +34,18 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
+# Upsize the clock gates
+# A gate drives its group of flops directly, and the weakest gate's slow and
+# load-dependent edge spread the arrivals in the lanes by several tens of ps.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_$::env(PRIMARY_VT)"} {
+    $inst swapMaster [$db findMaster $::env(CTS_GATE_CELL)]
+    incr gates
+  }
+}
+puts "CTS: $gates clock gates upsized to $::env(CTS_GATE_CELL)"
+
 # Build the trees
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -135,6 +147,9 @@ foreach corner $::env(CORNERS) {
 puts "CTS: before repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# Repair slew, capacitance and fanout left by the tree
+repair_design
 
 # Repair setup at the slow corner and hold at both
 repair_timing -setup -repair_tns 100 -setup_margin $::env(CTS_SETUP_MARGIN)

@@ -27,8 +27,6 @@ proc report_corners {label} {
 }
 
 # Reserve routing resources
-# M2 carries most pin access and M3 the local vertical wiring, so both keep
-# more room than the upper layers, which cross the macros and the keep-out.
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
