@@ -13,8 +13,10 @@ it, the reliability columns at both ends, and the keep-out west of centre.
 
 ## Status
 
-Not signed off. The RTL, its testbench and the flow through placement are in place; clock tree, routing, GDS and the
-full sign-off run are open. Figures below come from commit `HEAD` of this README's last edit and the runs named.
+Not signed off. The specification, the RTL, its testbench and the flow through placement are in place and run in
+CI, and a first clock tree is built (run 005). Balancing that tree, routing, the GDS, the hand-off views, the full
+sign-off run and both ECOs are open; `signoff/pending` lists every open check with its reason. Figures below come
+from the runs named, made on the commit that adds their record in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -24,7 +26,10 @@ full sign-off run are open. Figures below come from commit `HEAD` of this README
 | outline | 2:1 at 46% starting utilization | 373.14 x 186.57 um, 46.02% of the scan netlist | run 004 |
 | keep-out | 24 x 24 um, midline, one third in from the west | placed, no cells, M1 to M4 blocked | run 004, `make check-floorplan` |
 | SLVT share | at most 35% of cells | 3.0% | run 004 |
-| ring clock, scan shift, hold at FF, IR drop, DRC, LVS | see the specification | not yet measured | |
+| hold at FF | no violation | +1.7 ps after the first tree (estimated wires, 9,461 hold buffers) | run 005 |
+| clock tree | port registers within 30 ps of the mean | 233 ps of skew at SS, not yet balanced | run 005 |
+| scan | 16 chains, none mixing clocks | 15 of 1,168 to 1,169 flops on `dsp_clk`, one of 212 on `ring_clk`; flush passes | run 004 |
+| ring clock, scan shift timing, IR drop, DRC, LVS | see the specification | not yet measured | |
 
 ## Layout of the repository
 
