@@ -43,12 +43,18 @@ estimate_parasitics -global_routing
 set before [report_corners "after global route"]
 
 # Repair timing on global route parasitics
-# Only the cells that change are placed and routed again.
+# Only the cells that change are placed and routed again. Legalizing the new
+# hold buffers moves their neighbours and opens a few hold misses again, so
+# the repair is repeated for a few rounds.
 set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) end]
-set setup_missed [expr {[dict get $before ${slow}_wns_ps] < 0}]
-set hold_missed [expr {min([dict get $before ${slow}_hold_ps], [dict get $before ${fast}_hold_ps]) < 0}]
-if {$setup_missed || $hold_missed} {
+set figures $before
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+  set setup_missed [expr {[dict get $figures ${slow}_wns_ps] < 0}]
+  set hold_missed [expr {min([dict get $figures ${slow}_hold_ps], [dict get $figures ${fast}_hold_ps]) < 0}]
+  if {!$setup_missed && !$hold_missed} {
+    break
+  }
   global_route -start_incremental
   if {$setup_missed} {
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
@@ -59,7 +65,7 @@ if {$setup_missed || $hold_missed} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   estimate_parasitics -global_routing
-  report_corners "after repair"
+  set figures [report_corners "after repair round $round"]
 }
 
 # Repair antennas
@@ -93,8 +99,6 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $results/route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -drc_report_iter_step 5 \
   -verbose 1
