@@ -25,7 +25,7 @@ YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn scan place check-floorplan clean ci test cases cases-check bench picture \
-        cts route finish implement clock-report
+        cts route finish implement clock-report signoff
 
 all: flow
 
@@ -82,7 +82,7 @@ place: scan
 
 # Stage inputs
 BACKEND_TCL   := flow/libraries.tcl flow/parasitics.tcl
-CTS_INPUTS    := $(BUILD)/5_place.odb flow/cts.tcl $(BACKEND_TCL) $(SDC)
+CTS_INPUTS    := $(BUILD)/5_place.odb flow/cts.tcl flow/clock_balance.tcl $(BACKEND_TCL) $(SDC)
 ROUTE_INPUTS  := $(BUILD)/6_cts.odb flow/route.tcl $(BACKEND_TCL) $(SDC)
 FINISH_INPUTS := $(BUILD)/7_route.odb flow/finish.tcl flow/stream.py $(BACKEND_TCL) $(SDC)
 TIMED         := env CORNERS="$(TIMING_CORNERS)"
@@ -109,6 +109,10 @@ clock-report:
 
 # Whole implementation to GDS
 implement: finish
+
+# Full sign-off: the signoff command in every group and the project's own checks
+signoff: implement
+	bash scripts/signoff.sh
 
 # Floorplan and scan targets
 # CHECK_DB names another placed database to judge.
@@ -143,9 +147,10 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Layout picture of the placed design for the README (needs ImageMagick)
-PICTURE_DB ?= $(BUILD)/5_place.odb
+# Layout picture for the README (needs ImageMagick)
+PICTURE_DB ?= $(BUILD)/final.odb
+PICTURE_PNG ?= runs/fec_slice_route.png
 picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_RESOLUTION=0.25 PICTURE_PNG=$(REPORTS_DIR)/picture_full.png \
 	  $(OPENROAD) scripts/picture.tcl
-	convert $(REPORTS_DIR)/picture_full.png -resize 900x -colors 64 runs/fec_slice_place.png
+	convert $(REPORTS_DIR)/picture_full.png -resize 900x -colors 64 $(PICTURE_PNG)

@@ -229,7 +229,18 @@ Clocks and power
 
 ``dsp_clk`` is built from the south centre. The SRAM clock pins are taken off the tree while it is built and joined
 to the register tree afterwards, and clock wires are estimated on M5. ``ring_clk`` has its own small tree on the
-north side. The power grid has M1 and M2 rails, M5 and M6 straps across the core and over the macros (which reach
+north side.
+
+Before the tree is built, each of the 280 clock gates is moved to the centre of the registers it drives, since the
+placer leaves half of them more than 20 um away. The tree builder balances the branches behind the gates only
+coarsely against the free ones, so the leaf groups of ``dsp_clk`` (the registers on one leaf buffer) arrive about
+100 ps apart at SS. A gate whose registers arrive more than 9 ps after the 90th percentile of all register arrivals
+is then moved up the tree to the input of the buffer that drives it, and each group whose mean arrival lies more
+than 9 ps before that percentile gets a chain of ``BUFx2`` cells in front of its leaf buffer, one buffer per round,
+until none is early. The tree's own buffers and gates are held in place while the new buffers are legalized, and no
+clock cell moves after that. The targets for the finished tree are those of sign-off, every register
+on a port path within 30 ps of the mean arrival at each corner, and a skew of at most 60 ps over all registers of a
+clock, so that internal paths need few hold buffers. The power grid has M1 and M2 rails, M5 and M6 straps across the core and over the macros (which reach
 their M4 pins), and M8 and M9 straps, with the block's supply pins on M9. Signals use M1 to M7.
 
 Late changes

@@ -46,6 +46,36 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: $gates clock gates upsized to $::env(CTS_GATE_CELL)"
 
+# Move the clock gates to their registers
+# The placer leaves half of the gates more than 20 um from the centre of the
+# registers they drive, some over 100 um, and the tree below such a gate then
+# arrives up to 100 ps late. Each gate is moved to that centre before the
+# tree is built.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved
+  }
+}
+detailed_placement
+puts "CTS: $moved clock gates moved to the centre of their registers"
+
 # Build the trees
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -128,7 +158,18 @@ foreach pin $sram_clocks {
 
 # Legalize the tree
 detailed_placement
+global_connect
 estimate_parasitics -placement
+
+# Save the tree as built
+write_db $results/6_1_tree.odb
+
+# Balance the leaf groups
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/clock_balance.tcl
 
 # Reread the constraints on the built tree
 # The port budgets count from the mean register clock arrival, which exists
@@ -152,8 +193,12 @@ report_worst_slack -min
 repair_design
 
 # Repair setup at the slow corner and hold at both
-repair_timing -setup -repair_tns 100 -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -setup -skip_gate_cloning -repair_tns 100 -setup_margin $::env(CTS_SETUP_MARGIN)
+# The kit's hold buffers are free for this repair alone, because each gives
+# two to three times the delay of the smallest plain buffer.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PCT)
+set_dont_use $::env(HOLD_CELLS)
 
 # Legalize
 detailed_placement

@@ -57,10 +57,12 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
   if {$setup_missed} {
-    repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
+    repair_timing -setup -skip_gate_cloning -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
   }
   if {$hold_missed} {
+    unset_dont_use $::env(HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PCT)
+    set_dont_use $::env(HOLD_CELLS)
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

@@ -6,25 +6,8 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-
-# Run one named check, keeping its log
-check() {
-  local name=$1
-  shift
-  local start
-  start=$(date +%s)
-  echo "ci: $name started"
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $(( $(date +%s) - start )) s"
-  else
-    failed=$((failed + 1))
-    echo "ci: $name FAILED in $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
-    tail -n 25 "$out/$name.log" | sed 's/^/    /'
-  fi
-}
+label=ci
+source scripts/check_runner.sh
 
 # Fail on a sign-off verdict other than the expected ones
 verdict() {
@@ -55,8 +38,8 @@ check unit_lanes env LANES_DECODERS="2 3 8" bash tests/unit/run_lanes.sh
 # Four-state reset check
 check reset_xcheck bash scripts/reset_xcheck.sh
 
-# Lock, design description, bench and mutants
-check function verdict "$out/function" signoff/fec_slice.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci_function
+# Lock, design description, bench, coverage and mutants
+check function verdict "$out/function" signoff/fec_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Flow through placement and the floorplan targets
 if wait "$flow_pid"; then

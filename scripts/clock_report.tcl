@@ -47,9 +47,16 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
+# Measure without the OCV derates
+# The derates spread early and late arrivals by a tenth of the insertion
+# delay, which sign-off adds on top of the skew of the tree itself.
+unset_timing_derate
+
 # Measure every clock at every corner
 # The latency report gives the earliest and latest register clock arrival of
-# each clock, rising edges, and their difference.
+# each clock, rising edges, and their difference. Skew may reach twice the
+# 30 ps that sign-off allows a port register from the mean.
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_MAX_PS)] ? $::env(CLOCK_SKEW_MAX_PS) : 60.0}]
 set failures 0
 set report [open $reports/clock_report.txt w]
 puts $report "# $database, parasitics $parasitics, constraints $constraints"
@@ -73,9 +80,13 @@ foreach clock [lsort $clocks] {
       incr failures
       continue
     }
-    set line [format "%-9s %-3s insertion %6.1f to %6.1f ps  skew %5.1f ps" $clock $corner $early $late $skew]
+    set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
+    set line [format "%-9s %-3s insertion %6.1f to %6.1f ps  skew %5.1f ps  %s" $clock $corner $early $late $skew $verdict]
     puts "Clock report: $line"
     puts $report $line
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
   }
 }
 
@@ -103,6 +114,6 @@ foreach inst [$block getInsts] {
 close $report
 
 if {$failures > 0} {
-  error "clock report: $failures figures could not be measured"
+  error "clock report: $failures figures missed their limit or could not be measured"
 }
 puts "Clock report: written to $reports/clock_report.txt"

@@ -76,6 +76,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by location after global placement"
 
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "ring_rst_n"]
+reason = "each reset input enters a two-flop synchronizer of its own domain, whose output resets that domain synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.control_request", "u_ring_cdc.control_acknowledge", "u_ring_cdc.status_request", "u_ring_cdc.status_acknowledge", "u_ring_cdc.dsp_not_ready"]
+reason = "request and acknowledge of the four-phase control and status transfers, and the decoder state, each on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.control_held", "u_ring_cdc.status_held"]
+reason = "held words, loaded only while the handshake is idle and captured once the request has passed its synchronizer"
+
 [power]
 mode = "func"
 workload = "test=workload"
