@@ -5,15 +5,15 @@ Runs 001 to 003 sized the core from the synthesized netlist, whose flops are pla
 utilization is meant for the netlist that enters placement, in which every flop is an ``SDFHx1``. The floorplan now
 counts each flop at its scan flop's area.
 
-==========================  ==============  ==============
-figure                      run 003         run 004
-==========================  ==============  ==============
-cell area counted (um2)     9,976           11,269
-die (um)                    365.58 x 182.79 373.14 x 186.57
-starting utilization        48.0% (scan)    46.02%
-placed utilization          48.7%           46.7%
-WNS at SS, placed (ps)      +72.7           +43.0
-==========================  ==============  ==============
+=======================  ===============  ===============
+figure                   run 003          run 004
+=======================  ===============  ===============
+cell area counted (um2)  9,976            11,269
+die (um)                 365.58 x 182.79  373.14 x 186.57
+starting utilization     48.0% (scan)     46.02%
+placed utilization       48.7%            46.7%
+WNS at SS, placed (ps)   +72.7            +43.0
+=======================  ===============  ===============
 
 ``make check-floorplan`` now measures the starting utilization on the scan database and passes::
 
