@@ -15,8 +15,9 @@ run  change                            stage         WNS (ps)  TNS (ps)  hold   
 005  clock tree on run 004             clock tree    +6.9      0         +1.7   n/a       n/a  n/a
 006  global route trial, run 001 tree  global route  +25.7     0         -28.9  0         n/a  n/a
 007  balanced clock tree               clock tree    +15.3     0         +3.4   n/a       n/a  n/a
+008  global route over bit columns     global route  +6.6      0         +0.3   0         n/a  n/a
 ===  ================================  ============  ========  ========  =====  ========  ===  =============
 
 Records of the runs that decided something: :doc:`001_first_synthesis`, :doc:`002_power_grid`,
 :doc:`003_two_decoders`,
-:doc:`004_scan_area`, :doc:`005_clock_tree`, :doc:`006_global_route_trial`, :doc:`007_clock_balance`.
+:doc:`004_scan_area`, :doc:`005_clock_tree`, :doc:`006_global_route_trial`, :doc:`007_clock_balance`, :doc:`008_route`.
