@@ -220,6 +220,11 @@ x (um)          content
 343 to 356      output registers, output pins
 ==============  ==================================================================================
 
+Because the pins of c2 face west, the placer draws the logic that reads c2 into the free region west of the column,
+and the nets of that logic then cross both bit columns on M6, the only east-west layer over a macro. During global
+placement a partial blockage of 25% density therefore covers the region from the west reliability columns to a
+7 um channel in front of the c2 pins, leaving room for the write-bus pipeline and the ring node.
+
 The keep-out for the chip's thermal and process monitor is 24 x 24 um, centred on the horizontal midline a third of
 the die width in from the west edge. It holds a placement blockage and routing blockages on M1 to M4, and the rails
 are cut there. The input bus runs east past it on M2 to M6 and over the macros on M6.

@@ -23,9 +23,44 @@ if {$findings ne ""} {
 # Buffer the ports
 buffer_ports
 
+# Keep the readers of the bit columns east of them
+# The west-facing pins of bit column c2 draw the logic that reads it into the
+# free region west of the column, and its nets then cross both bit columns on
+# M6, the only east-west layer over a macro. A partial blockage over that
+# region, from the west reliability columns to a channel in front of the c2
+# pins, keeps it to the write-bus pipeline and the ring node. It is removed
+# before legalization, which would treat it as a hard blockage.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [[$block getDieArea] xMax]
+set region_west 0
+set region_east $die_width
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match u_rel_* [$inst getName]] && [$box xMax] < $die_width / 3} {
+    set region_west [expr {max($region_west, [$box xMax])}]
+  }
+  if {[string match u_bits_c2_* [$inst getName]]} {
+    set region_east [expr {min($region_east, [$box xMin])}]
+  }
+}
+set core [$block getCoreArea]
+set region [list [expr {double($region_west) / $dbu + $::env(MACRO_HALO)}] [expr {double([$core yMin]) / $dbu}] \
+  [expr {double($region_east) / $dbu - $::env(READER_CHANNEL)}] [expr {double([$core yMax]) / $dbu}]]
+create_blockage -region $region -max_density $::env(READER_REGION_DENSITY)
+puts "Place: partial blockage of $::env(READER_REGION_DENSITY)% over $region"
+
 # Place globally
 set routability [expr {$::env(ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == $::env(READER_REGION_DENSITY)} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

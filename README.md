@@ -19,9 +19,11 @@ the 2:1 outline give (run 004). Later RTL changes need a reason from a report, a
 
 The first full pass balanced the clock tree (run 007) and routed the design globally without overflow (run 008). Detailed routing, the GDS, the full sign-off run and the project's own checks on the
 routed database are in progress or open, and `signoff/pending` lists every open check with its reason. Global
-routing showed a floorplan fault: a third of the lane and row-datapath logic sits west of the back-to-back bit
-columns c2 and c0, drawn there by the west-facing pins of c2, and its nets crowd the only east-west layer over the
-macros (run 008). The hand-off views and both ECOs are open. Figures below come from the runs named, made on the
+routing showed a floorplan fault: a third of the lane and row-datapath logic sat west of the back-to-back bit
+columns c2 and c0, drawn there by the west-facing pins of c2, and its nets crowded the only east-west layer over the
+macros (run 008). A partial blockage during global placement now keeps that logic east of the columns and cuts the
+first-iteration overflow by three quarters (run 009), but the clock tree, routing and sign-off have not yet been
+repeated on that placement. The hand-off views and both ECOs are open. Figures below come from the runs named, made on the
 commit that adds their record in `runs/`.
 
 | target | specification | measured | source |
