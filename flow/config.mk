@@ -101,7 +101,7 @@ export ROUTE_SETTINGS = TIMING_CORNERS PLACE_DONT_USE MIN_ROUTING_LAYER MAX_ROUT
 # Finishing
 # Rows are filled with plain filler cells only, because the decap cells carry
 # M1 shapes that the routed wires do not avoid.
-export FILL_CELLS   = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FILL_CELLS   = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
 export FINAL_SDC    = constraints/func.sdc
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

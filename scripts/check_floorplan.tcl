@@ -15,6 +15,40 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}]
 }
 
+# List a routed wire's segments and via points as routing level and box
+# The wire's own bounding box and shape iterator are not reachable from Tcl,
+# so its paths are decoded point by point.
+proc wire_segments {wire} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set previous {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set previous {}
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {$previous eq ""} {
+        set previous [list $x $y]
+      }
+      lassign $previous previous_x previous_y
+      lappend segments [list [$layer getRoutingLevel] [expr {min($x, $previous_x)}] [expr {min($y, $previous_y)}] \
+        [expr {max($x, $previous_x)}] [expr {max($y, $previous_y)}]]
+      set previous [list $x $y]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set layer [$decoder getLayer]
+      if {$previous ne ""} {
+        lassign $previous x y
+        lappend segments [list [$layer getRoutingLevel] $x $y $x $y]
+      }
+    }
+  }
+  return $segments
+}
+
 puts "Checking $::env(CHECK_DB)"
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -123,18 +157,10 @@ foreach net [$block getNets] {
     continue
   }
   incr wired
-  set box [$wire getBBox]
-  if {$box ne "" && [overlaps $box {*}$keepout]} {
-    set decoder [odb::dbWireShapeItr]
-    $decoder begin $wire
-    set shape [odb::dbShape]
-    while {[$decoder next $shape]} {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] <= 4 && [$layer getRoutingLevel] > 0 &&
-          [$shape xMax] > $keepout_x1 && [$shape xMin] < $keepout_x2 &&
-          [$shape yMax] > $keepout_y1 && [$shape yMin] < $keepout_y2} {
-        incr wire_shapes
-      }
+  foreach segment [wire_segments $wire] {
+    lassign $segment level x1 y1 x2 y2
+    if {$level <= 4 && $x2 >= $keepout_x1 && $x1 <= $keepout_x2 && $y2 >= $keepout_y1 && $y1 <= $keepout_y2} {
+      incr wire_shapes
     }
   }
 }
@@ -384,12 +410,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set decoder [odb::dbWireShapeItr]
-    $decoder begin $wire
-    set shape [odb::dbShape]
-    while {[$decoder next $shape]} {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+    foreach segment [wire_segments $wire] {
+      if {[lindex $segment 0] > 7} {
         incr high_wires
       }
     }
