@@ -39,3 +39,37 @@ Two rounds of incremental repair on global-route parasitics (126 hold buffers) l
 routing::
 
     Route: after repair round 2 SS_wns_ps 6.6 SS_tns_ps 0.0 SS_hold_ps 0.5 FF_wns_ps 293.9 FF_tns_ps 0.0 FF_hold_ps 0.3
+
+Detailed routing with eight threads converged in seven iterations and 2 h 10 min, at up to 38 GB::
+
+    [INFO DRT-0199]   Number of violations = 24922.
+    [INFO DRT-0199]   Number of violations = 2958.
+    [INFO DRT-0199]   Number of violations = 1779.
+    [INFO DRT-0199]   Number of violations = 48.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Filling stopped at first with ``DPL-0050`` (no filler for the SLVT rows) until the SLVT fillers were listed too. The
+flow's own timer on the extracted database (``reports/final_summary.txt``)::
+
+    SS_wns_ps 25.0   SS_hold_ps -6.7    SS_hold_tns_ps -15.4
+    FF_wns_ps 349.1  FF_hold_ps -16.7   FF_hold_tns_ps -499.1
+    cells 75802      utilization_pct 48.6   slvt_pct 2.6
+
+The whole sign-off run on this database ended OPEN. Setup, port budgets, port-register skew, equivalence, gate-level
+simulation, crossings, power, IR drop (10.2 mV on VDD) and LVS pass. It found these misses:
+
+==========================  ==============================================================================
+check                       finding
+==========================  ==============================================================================
+slack (hold)                FF 142 endpoints, worst -16.7 ps, -0.50 ns in all; TT 11; SS 4 (both modes)
+electrical (slew)           98 pins over 320 ps at SS, worst 464 ps at ``place10913/A``
+clocks (slew)               5 clock pins over 60 ps at TT, worst 138.5 ps on a lane syndrome leaf
+drc                         277 M6.W.2 and 42 V7.M7.EN.1 at the grid's M5-to-M8 via stacks
+==========================  ==============================================================================
+
+The DRC markers pair up 5.4 um apart, the pitch of the M5 straps, and each is an M6 pad 54 nm wide and 1.54 um tall
+under an M8 strap: the direct M5-to-M8 connection of ``flow/pdn.tcl`` stacks via arrays whose M6 and M7 pads break
+the width and enclosure rules. ``make clock-report`` on the extracted database gives 118 ps of skew at SS and
+87 ps at FF, against 52 and 38 ps on the estimated wires the balance was made with; the input packer's registers
+come out earliest and the row datapath's capture registers latest. The hold misses need an ECO on the routed
+database, and the grid and the balance need a second pass.
