@@ -55,7 +55,10 @@ flow's own timer on the extracted database (``reports/final_summary.txt``)::
     FF_wns_ps 349.1  FF_hold_ps -16.7   FF_hold_tns_ps -499.1
     cells 75802      utilization_pct 48.6   slvt_pct 2.6
 
-The whole sign-off run on this database ended OPEN. Setup, port budgets, port-register skew, equivalence, gate-level
+The whole sign-off run on this database judged every group but routing. It was stopped 45 minutes into the routing
+check, which reruns the router's checker tile by tile and had found minimum-width and end-of-line markers on M2 in
+two tiles (``tile21.rpt``: ``Min Width`` on net ``_31672_`` at 81.17, 119.75 um), although detailed routing had
+reported none. Setup, port budgets, port-register skew, equivalence, gate-level
 simulation, crossings, power, IR drop (10.2 mV on VDD) and LVS pass. It found these misses:
 
 ==========================  ==============================================================================

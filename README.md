@@ -19,7 +19,9 @@ utilization of the scan netlist and the 2:1 outline give (run 004). Later RTL ch
 review or a failing test.
 
 The first full pass went from synthesis to a routed database without routing violations and a GDS (runs 007 and
-008), and the whole sign-off ran on it (`signoff run signoff/fec_slice.toml`, verdict OPEN). Bench, coverage,
+008), and the whole sign-off ran on it (`signoff run signoff/fec_slice.toml`). Every group but routing was judged; the run
+was stopped during the routing check, whose first tiles showed minimum-width and end-of-line markers on M2 that the
+router had not reported. Bench, coverage,
 mutants, equivalence with the synthesized netlist and with the RTL, gate-level simulation, crossings, structure,
 placement, macros, power grid, power, IR drop, LVS, setup at every corner and mode, port budgets and port-register
 skew pass. Open, each in `signoff/pending` with its figure: hold at the fast corner (142 endpoints, worst -16.7 ps),
