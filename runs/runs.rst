@@ -5,20 +5,21 @@ Each row is one run of the flow on the full design. Setup figures are at SS (0.6
 of uncertainty, from the flow's own timer with estimated wires, so they are estimates until sign-off extracts the
 routed layout. Hold is not repaired or judged before the clock tree.
 
-===  ================================  =============  ========  ========  =====  =================  ===  =============
-run  change                            stage          WNS (ps)  TNS (ps)  hold   overflow           DRC  cell area um2
-===  ================================  =============  ========  ========  =====  =================  ===  =============
-001  first full synthesis, N = 4       placement      +65.6     0         n/a    n/a                n/a  12,099
-002  power grid: M8 straps moved       power grid     n/a       n/a       n/a    n/a                n/a  n/a
-003  ``COL_DECODERS`` = 2              placement      +72.7     0         n/a    n/a                n/a  11,718
-004  core sized from the scan netlist  placement      +43.0     0         n/a    n/a                n/a  11,749
-005  clock tree on run 004             clock tree     +6.9      0         +1.7   n/a                n/a  n/a
-006  global route trial, run 001 tree  global route   +25.7     0         -28.9  0                  n/a  n/a
-007  balanced clock tree               clock tree     +15.3     0         +3.4   n/a                n/a  n/a
-008  global route over bit columns     route, finish  +25.0     0         -16.7  0                  319  n/a
-009  readers kept east of c2 and c0    placement      +56.3     0         n/a    231 (1 iteration)  n/a  n/a
-===  ================================  =============  ========  ========  =====  =================  ===  =============
+===  ==================================  =============  ========  ========  =====  =================  ===  =============
+run  change                              stage          WNS (ps)  TNS (ps)  hold   overflow           DRC  cell area um2
+===  ==================================  =============  ========  ========  =====  =================  ===  =============
+001  first full synthesis, N = 4         placement      +65.6     0         n/a    n/a                n/a  12,099
+002  power grid: M8 straps moved         power grid     n/a       n/a       n/a    n/a                n/a  n/a
+003  ``COL_DECODERS`` = 2                placement      +72.7     0         n/a    n/a                n/a  11,718
+004  core sized from the scan netlist    placement      +43.0     0         n/a    n/a                n/a  11,749
+005  clock tree on run 004               clock tree     +6.9      0         +1.7   n/a                n/a  n/a
+006  global route trial, run 001 tree    global route   +25.7     0         -28.9  0                  n/a  n/a
+007  balanced clock tree                 clock tree     +15.3     0         +3.4   n/a                n/a  n/a
+008  global route over bit columns       route, finish  +25.0     0         -16.7  0                  319  n/a
+009  readers kept east of c2 and c0      placement      +56.3     0         n/a    231 (1 iteration)  n/a  n/a
+010  hold repair after routing, stopped  hold repair    n/a       n/a       -16.7  n/a                n/a  n/a
+===  ==================================  =============  ========  ========  =====  =================  ===  =============
 
 Records of the runs that decided something: :doc:`001_first_synthesis`, :doc:`002_power_grid`,
 :doc:`003_two_decoders`,
-:doc:`004_scan_area`, :doc:`005_clock_tree`, :doc:`006_global_route_trial`, :doc:`007_clock_balance`, :doc:`008_route`, :doc:`009_west_blockage`.
+:doc:`004_scan_area`, :doc:`005_clock_tree`, :doc:`006_global_route_trial`, :doc:`007_clock_balance`, :doc:`008_route`, :doc:`009_west_blockage`, :doc:`010_hold_repair_trial`.

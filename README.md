@@ -33,7 +33,8 @@ Global routing showed a floorplan fault: a third of the lane and row-datapath lo
 columns c2 and c0, drawn there by the west-facing pins of c2, and its nets crowded the only east-west layer over the
 macros (run 008). A partial blockage during global placement now keeps that logic east of the columns and cuts the
 first-iteration overflow by three quarters (run 009); the clock tree, routing and sign-off have not yet been
-repeated on that placement. The hand-off views and both ECOs are open. Figures below come from the runs named, made
+repeated on that placement. A first hold repair on the routed database was stopped when detailed routing did not keep the routed nets (run
+010). The hand-off views and both ECOs are open. Figures below come from the runs named, made
 on the commit that adds their record in `runs/`; sign-off figures are from the whole run on the run 008 database.
 
 | target | specification | measured | source |
