@@ -55,11 +55,11 @@ flow's own timer on the extracted database (``reports/final_summary.txt``)::
     FF_wns_ps 349.1  FF_hold_ps -16.7   FF_hold_tns_ps -499.1
     cells 75802      utilization_pct 48.6   slvt_pct 2.6
 
-The whole sign-off run on this database judged every group but routing. It was stopped 45 minutes into the routing
-check, which reruns the router's checker tile by tile and had found minimum-width and end-of-line markers on M2 in
-two tiles (``tile21.rpt``: ``Min Width`` on net ``_31672_`` at 81.17, 119.75 um), although detailed routing had
-reported none. Setup, port budgets, port-register skew, equivalence, gate-level
-simulation, crossings, power, IR drop (10.2 mV on VDD) and LVS pass. It found these misses:
+The whole sign-off run on this database judged every group but routing, whose check was stopped 45 minutes in and
+then run again alone. It passed there in 848 s, with no marker, open or short and 700,220 um of signal wire; the
+check counted none of the markers in its tile reports, since it leaves out the false ones that the router's checker
+finds at tile edges. Setup, port budgets, port-register skew, equivalence, gate-level simulation, crossings, power,
+IR drop (10.2 mV on VDD) and LVS pass. The run found these misses:
 
 ==========================  ==============================================================================
 check                       finding

@@ -19,11 +19,10 @@ utilization of the scan netlist and the 2:1 outline give (run 004). Later RTL ch
 review or a failing test.
 
 The first full pass went from synthesis to a routed database without routing violations and a GDS (runs 007 and
-008), and the whole sign-off ran on it (`signoff run signoff/fec_slice.toml`). Every group but routing was judged; the run
-was stopped during the routing check, whose first tiles showed minimum-width and end-of-line markers on M2 that the
-router had not reported. Bench, coverage,
+008), and the whole sign-off ran on it (`signoff run signoff/fec_slice.toml`; the routing check, stopped in that run,
+was run again alone and passed). Bench, coverage,
 mutants, equivalence with the synthesized netlist and with the RTL, gate-level simulation, crossings, structure,
-placement, macros, power grid, power, IR drop, LVS, setup at every corner and mode, port budgets and port-register
+placement, macros, power grid, routing, power, IR drop, LVS, setup at every corner and mode, port budgets and port-register
 skew pass. Open, each in `signoff/pending` with its figure: hold at the fast corner (142 endpoints, worst -16.7 ps),
 slew on 98 pins at SS, the clock-pin slew of 5 leaves at TT, 319 DRC markers at the power grid's M5-to-M8 via
 stacks, and the record of the run. The project's own checks on the routed database pass except the clock skew,
@@ -48,7 +47,7 @@ on the commit that adds their record in `runs/`; sign-off figures are from the w
 | layers | signals on M1 to M7 | no signal shape above M7 | `make check-floorplan` |
 | SLVT share | at most 35% of cells | 2.6% | run 008 |
 | clock tree | port registers within 30 ps of the mean; own limit 60 ps of skew | port registers pass; skew 118 ps at SS and 87 ps at FF after extraction (52 and 38 ps estimated before routing) | sign-off, `make clock-report` |
-| routing | no violation, no overflow | 0 violations after 7 detailed-routing iterations | run 008 |
+| routing | no violation, no overflow | 0 violations after 7 detailed-routing iterations; sign-off's checker finds no marker, open or short; 700,220 um of signal wire | run 008, sign-off |
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC 277 M6.W.2 and 42 V7.M7.EN.1 at the grid's via stacks | sign-off |
 | IR drop | 3% per rail, 4 mW per SRAM, fed at the M9 pins | 10.2 mV on VDD (1.5%), 9.4 mV on VSS | sign-off |
 | scan | 16 chains, none mixing clocks | 17,733 flops in 16 chains; flush passes on the routed netlist | `scripts/scan_flush.sh` |
