@@ -18,27 +18,27 @@ Not signed off. The RTL is frozen at two column decoders: the die is 373.14 x 18
 utilization of the scan netlist and the 2:1 outline give (run 004). Later RTL changes need a reason from a report, a
 review or a failing test.
 
-The first full pass went from synthesis to a routed database without routing violations and a GDS (runs 007 and
-008), and the whole sign-off ran on it (`signoff run signoff/fec_slice.toml`; the routing check, stopped in that run,
-was run again alone and passed). Bench, coverage,
-mutants, equivalence with the synthesized netlist and with the RTL, gate-level simulation, crossings, structure,
-placement, macros, power grid, routing, power, IR drop, LVS, setup at every corner and mode, port budgets and port-register
-skew pass. Open, each in `signoff/pending` with its figure: hold at the fast corner (142 endpoints, worst -16.7 ps),
-slew on 98 pins at SS, the clock-pin slew of 5 leaves at TT, 319 DRC markers at the power grid's M5-to-M8 via
-stacks, and the record of the run. The project's own checks on the routed database pass except the clock skew,
-which is 118 ps at SS once the clock wires are extracted, against 52 ps estimated before routing.
+The first full pass went from synthesis to a routed database without routing violations and a GDS (runs 007 and 008),
+and the whole sign-off ran on it (`signoff run signoff/fec_slice.toml`; the routing check, stopped in that run, was
+run again alone and passed). Bench, coverage, mutants, equivalence with the synthesized netlist and with the RTL,
+gate-level simulation, crossings, structure, placement, macros, power grid, routing, power, IR drop, LVS, setup at
+every corner and mode, port budgets and port-register skew pass. Open, each in `signoff/pending` with its figure: hold
+at the fast corner (142 endpoints, worst -16.7 ps), slew on 98 pins at SS, the clock-pin slew of 5 leaves at TT and
+319 DRC markers at the power grid's M5-to-M8 via stacks. `runs/signoff.csv` holds the run's main figures, written by
+`signoff run --record`. The project's own checks on the routed database pass except the clock skew, which is 118 ps at
+SS once the clock wires are extracted, against 52 ps estimated before routing.
 
 Global routing showed a floorplan fault: a third of the lane and row-datapath logic sat west of the back-to-back bit
 columns c2 and c0, drawn there by the west-facing pins of c2, and its nets crowded the only east-west layer over the
 macros (run 008). A partial blockage during global placement now keeps that logic east of the columns and cuts the
-first-iteration overflow by three quarters (run 009); the clock tree, routing and sign-off have not yet been
-repeated on that placement. A first hold repair on the routed database was stopped when detailed routing did not keep the routed nets (run
-010). The hand-off views and both ECOs are open. Figures below come from the runs named, made
-on the commit that adds their record in `runs/`; sign-off figures are from the whole run on the run 008 database.
+first-iteration overflow by three quarters (run 009); the clock tree, routing and sign-off have not yet been repeated
+on that placement. A first hold repair on the routed database was stopped when detailed routing did not keep the
+routed nets (run 010). The hand-off views and both ECOs are open. Figures below come from the runs named, made on the
+commit that adds their record in `runs/`; sign-off figures are from the whole run on the run 008 database.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| DSP clock, SS 0.63 V 100 C, 5% OCV | 941 ps | setup met in every mode and corner; flow timer after extraction: SS WNS +25.0 ps | sign-off, run 008 |
+| DSP clock, SS 0.63 V 100 C, 5% OCV | 941 ps | setup met in every mode and corner, worst slack +25.0 ps | sign-off |
 | hold, SS TT FF | no violation | FF: 142 endpoints miss, worst -16.7 ps, -0.50 ns in all; TT 11, worst -10.6 ps; SS 4, worst -6.7 ps | sign-off |
 | cells | about 52,000 (estimate) | 64,009 synthesized, 75,802 routed (4,894 hold and 2,856 clock delay buffers) | runs 007, 008 |
 | throughput | one frame per 1,536 cycles, 45 Gb/s coded | 1,536 cycles, 45.3 Gb/s (bench `workload`) | sign-off bench |
@@ -49,6 +49,7 @@ on the commit that adds their record in `runs/`; sign-off figures are from the w
 | clock tree | port registers within 30 ps of the mean; own limit 60 ps of skew | port registers pass; skew 118 ps at SS and 87 ps at FF after extraction (52 and 38 ps estimated before routing) | sign-off, `make clock-report` |
 | routing | no violation, no overflow | 0 violations after 7 detailed-routing iterations; sign-off's checker finds no marker, open or short; 700,220 um of signal wire | run 008, sign-off |
 | DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC 277 M6.W.2 and 42 V7.M7.EN.1 at the grid's via stacks | sign-off |
+| power | from the workload run | 143.0 mW at TT, with 4 mW per SRAM (an estimate: the SRAM views are typical only) | sign-off |
 | IR drop | 3% per rail, 4 mW per SRAM, fed at the M9 pins | 10.2 mV on VDD (1.5%), 9.4 mV on VSS | sign-off |
 | scan | 16 chains, none mixing clocks | 17,733 flops in 16 chains; flush passes on the routed netlist | `scripts/scan_flush.sh` |
 | coverage | 90% of lines and branches | 100% of 571 lines and 219 branches; mutants 30 of 30 and 19 of 20 | sign-off |
