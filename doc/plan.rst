@@ -265,10 +265,18 @@ placed too late, which the balance now offsets. Detailed routing runs only when 
 setup at SS is no worse than -20 ps.
 
 The routed database is then extracted by sign-off, and a repair ECO works on those parasitics at SS, TT and FF. It
-gives far clock pins a leaf buffer of their own, repairs slew, capacitance and fanout with 5% margins and hold with a
-5 ps margin, and places only the new and resized cells while every other cell is locked. Only the nets whose pins
-changed lose their wires. Every other net is held as special wiring while the changed nets are routed, so its wiring
-stays exactly as it was. Fill, extraction and the GDS follow, and sign-off judges the repaired database.
+gives far clock pins a leaf buffer of their own, the same cell as their leaf driver and driven from that driver's
+input, so that it adds no stage to their insertion delay. It then resizes the leaf buffers at the two ends of each
+clock's range, weaker where the earliest register clock pin sits and stronger where the latest does, keeping a cell
+only where it lowers the skew without derates and keeps the leaf's clock-pin slew under 55 ps at TT, until the skew
+lies 5 ps under the own limit of 60 ps at SS and FF or no end improves. Resizing leaves every net's pins as they
+were, so the skew it reads stays that of the extraction. It repairs slew, capacitance and fanout with 5% margins and
+hold with a 5 ps margin, and places only the new and resized cells while every other cell is locked. Only the nets
+whose pins changed lose their wires. Every other net is held as special wiring while the changed nets are routed, so
+its wiring stays exactly as it was. The router does not check corner spacing against special wiring, so the rule
+checker then reads the boxes around the routed nets with every net in place, in a process of its own, and the nets
+of each violation between two nets are routed again in the next round, at most four. Fill, extraction and the GDS
+follow, and sign-off judges the repaired database.
 
 Late changes
 ------------

@@ -20,15 +20,27 @@ export ECO_CLOCK_SLEW_LIMIT_PS = 60
 export ECO_CLOCK_SLEW_PS   = 55
 export ECO_CLOCK_GROUP_UM  = 20
 export ECO_CLOCK_BUFFER    = BUFx4_ASAP7_75t_L
-# Leaf groups that extraction reads early may get delay buffers as in the
-# clock balance, on the extracted arrivals. Zero rounds leaves the tree alone.
-# On run 012 (69.8 ps of skew at SS) the trim aimed 919 of 2,015 groups at the
-# 90th percentile in its first round, far more than the few early groups that
-# set the skew, so it stays off until it aims at the skew limit instead.
-export ECO_CLOCK_TRIM_ROUNDS = 0
+# The leaf buffers that drive the earliest and the latest register clock
+# pins are resized, weaker at the early end and
+# stronger at the late end, until each clock's skew lies
+# ECO_CLOCK_SKEW_MARGIN_PS below the clock report's limit at its corners, at
+# most ECO_CLOCK_TRIM_STEPS steps; zero leaves the tree alone. On run 012's
+# extraction the skew of dsp_clk at SS was 69.8 ps, set by one leaf of 12
+# registers at 391.5 ps; 33 of 2,015 leaves started before 405 ps. Earlier
+# trims put delay buffers in front of leaves: one aimed every leaf at the
+# 90th percentile and chose 919; one aimed at the limit, but each buffer
+# changed the pins of a tree net whose extracted parasitics then gave way to
+# estimates, and the skew it read after four buffers (76.5 ps) was worse.
+export ECO_CLOCK_SKEW_PS        = 60
+export ECO_CLOCK_SKEW_MARGIN_PS = 5
+export ECO_CLOCK_SKEW_CORNERS   = SS FF
+export ECO_CLOCK_SKEW_SDC       = constraints/func.sdc
+export ECO_CLOCK_TRIM_STEPS     = 80
+export ECO_CLOCK_LEAF_CELLS     = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+                                  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 ECO_SETTINGS = ECO_CORNERS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CAP_MARGIN_PCT ECO_CLOCK_SLEW_LIMIT_PS \
-               ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP_UM ECO_CLOCK_BUFFER ECO_CLOCK_TRIM_ROUNDS CTS_DELAY_BUFFER \
-               CTS_BALANCE_PERCENTILE CTS_BALANCE_TOLERANCE_PS PLACE_DONT_USE HOLD_CELLS ROUTE_HOLD_BUFFER_PCT \
+               ECO_CLOCK_SLEW_PS ECO_CLOCK_GROUP_UM ECO_CLOCK_BUFFER ECO_CLOCK_SKEW_PS ECO_CLOCK_SKEW_MARGIN_PS \
+               ECO_CLOCK_SKEW_CORNERS ECO_CLOCK_SKEW_SDC ECO_CLOCK_TRIM_STEPS ECO_CLOCK_LEAF_CELLS PLACE_DONT_USE HOLD_CELLS ROUTE_HOLD_BUFFER_PCT \
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_LAYER_ADJUSTMENTS ROUTE_ITERATIONS ROUTE_THREADS \
                FILL_CELLS RCX_RULES FINAL_SDC KLAYOUT_TECH STREAM_LEFS STREAM_GDS THREADS
 

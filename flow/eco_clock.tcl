@@ -1,100 +1,180 @@
 # fec_slice clock trim on extracted parasitics
+#
+# The own clock report measures each clock's skew as the latest late arrival
+# less the earliest early arrival over the register clock pins, without the
+# OCV derates, at each corner. The trim reads the same figures from the timer
+# and resizes leaf drivers until the skew lies a margin below the limit at
+# every corner: the leaf buffer that drives the earliest pin tries each weaker
+# cell, or the one that drives the latest pin each stronger cell, and keeps
+# the one that lowers the worst excess over all clocks and corners most while
+# every pin of the leaf stays within the clock-pin slew limit at the typical
+# corner. A leaf is resized once; where neither end's leaf improves, the trim
+# ends. A weaker cell need not be slower: its smaller input load can speed up
+# the other leaves on the same branch. Resizing changes no net's pins, so the extracted parasitics
+# stay on every net and the figures stay those of the extraction; the router
+# later takes the resized cell's two nets again.
 
-# Group the register and SRAM clock pins by their leaf driver
-proc eco_clock_groups {} {
-  set groups [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    dict lappend groups $inst $pin
+# Read the skew of one clock at one corner
+# Returns the earliest pin, its early arrival, the latest pin, its late
+# arrival and the skew, rising edges, in ps.
+proc eco_clock_skew {clock corner} {
+  with_output_to_variable text [list report_clock_latency -clocks $clock -scenes $corner -digits 3]
+  set section [lindex [split [regsub -all {\n(rise|fall) -> } $text "\x01\\1 -> "] "\x01"] 1]
+  if {![string match "rise -> rise*" $section] ||
+      ![regexp -line {^\s*(-?[0-9.]+)\s+network latency (\S+)$} $section -> early early_pin] ||
+      ![regexp -line {^\s+(-?[0-9.]+) network latency (\S+)$} $section -> late late_pin] ||
+      ![regexp -line {^\s+(-?[0-9.]+)\s+skew$} $section -> skew]} {
+    error "cannot read the latency of $clock at $corner:\n$text"
   }
-  return $groups
+  return [list $early_pin $early $late_pin $late $skew]
 }
 
-# Trace a clock cell to its clock port
-proc eco_clock_port {inst} {
-  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-  set net [$input getNet]
-  set port [lindex [$net getBTerms] 0]
-  if {$port ne ""} {
-    return [$port getName]
+# Name the clocks in order
+proc eco_clock_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    lappend names [get_name $clock]
   }
-  set driver [$net getFirstOutput]
+  return [lsort $names]
+}
+
+# Find the clock cell that drives a register clock pin
+proc eco_clock_leaf {pin_name} {
+  set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]]
+  set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL"} {
-    return ""
+    error "the clock pin $pin_name has no driver"
   }
-  return [eco_clock_port [$driver getInst]]
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+    error "the clock pin $pin_name is driven by [$inst getName], not a clock buffer or gate"
+  }
+  return $inst
 }
 
-proc eco_mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+# Swap a leaf driver's cell, with the tree's dont_touch lifted for it
+proc eco_clock_swap {driver cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no cell $cell"
   }
-  return [expr {$sum / [llength $pins]}]
+  set touch [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  if {![$driver swapMaster $master]} {
+    error "cannot swap [$driver getName] to $cell"
+  }
+  $driver setDoNotTouch $touch
 }
 
-# Delay the early leaf groups of each clock
-# Each group whose mean arrival at the slow corner lies more than the
-# tolerance before the clock's target percentile gets a delay buffer in front
-# of its leaf driver, one a round.
-proc eco_clock_trim {buffer_cell percentile tolerance rounds} {
-  set block [ord::get_db_block]
-  set groups [eco_clock_groups]
-  set ports [dict create]
-  dict for {driver pins} $groups {
-    set port [eco_clock_port $driver]
-    if {$port ne ""} {
-      dict lappend ports $port $driver
+# Worst clock-pin slew of a leaf's registers at one corner
+proc eco_clock_leaf_slew {driver corner} {
+  set scenes [list [sta::find_scene $corner]]
+  set worst 0.0
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+      }
     }
   }
-  set added 0
-  dict for {port drivers} $ports {
-    set weighted {}
-    foreach driver $drivers {
-      set pins [dict get $groups $driver]
-      lappend weighted {*}[lrepeat [llength $pins] [eco_mean_arrival $pins]]
+  return $worst
+}
+
+# Measure the worst skew excess over all clocks and corners
+# Returns the excess in ps and the clock, corner, earliest pin, its arrival,
+# latest pin, its arrival and skew where it is largest.
+proc eco_clock_excess {limit margin corners {label ""}} {
+  set worst_excess -1e9
+  set worst {}
+  foreach clock [eco_clock_names] {
+    foreach corner $corners {
+      lassign [eco_clock_skew $clock $corner] early_pin early late_pin late skew
+      if {$label ne ""} {
+        puts [format "ECO: %s at %s %s: %.1f to %.1f ps, skew %.1f ps" $clock $corner $label $early $late $skew]
+      }
+      set excess [expr {$skew - ($limit - $margin)}]
+      if {$excess > $worst_excess} {
+        set worst_excess $excess
+        set worst [list $clock $corner $early_pin $early $late_pin $late $skew]
+      }
     }
-    set weighted [lsort -real $weighted]
-    set target [lindex $weighted [expr {int(0.01 * $percentile * ([llength $weighted] - 1))}]]
-    for {set round 1} {$round <= $rounds} {incr round} {
-      set early {}
-      set means {}
-      foreach driver $drivers {
-        set mean [eco_mean_arrival [dict get $groups $driver]]
-        lappend means $mean
-        if {$mean < $target - $tolerance} {
-          lappend early $driver
+  }
+  return [concat [list $worst_excess] $worst]
+}
+
+# Resize the leaves at both ends of each clock's range
+# The derates are set aside while the skew is measured, as in the clock
+# report, and the constraint file's set_timing_derate lines are applied again
+# afterwards. Cells lists the leaf buffer cells from the weakest to the
+# strongest.
+proc eco_clock_trim {cells limit margin budget corners slew_corner slew_limit sdc} {
+  unset_timing_derate
+  set steps 0
+  set done [dict create]
+  set worst [eco_clock_excess $limit $margin $corners "before the trim"]
+  while {[lindex $worst 0] > 0 && $steps < $budget} {
+    lassign $worst excess clock corner early_pin early late_pin late skew
+    set stepped 0
+    foreach {end pin direction} [list early $early_pin -1 late $late_pin 1] {
+      set driver [eco_clock_leaf $pin]
+      set name [$driver getName]
+      set cell [[$driver getMaster] getName]
+      set index [lsearch -exact $cells $cell]
+      if {[dict exists $done $name] || $index < 0} {
+        continue
+      }
+      # Try every cell on that side and keep the one with the lowest excess
+      set best_cell $cell
+      set best $worst
+      for {set k [expr {$index + $direction}]} {$k >= 0 && $k < [llength $cells]} {incr k $direction} {
+        set next [lindex $cells $k]
+        eco_clock_swap $driver $next
+        set after [eco_clock_excess $limit $margin $corners]
+        set slew [eco_clock_leaf_slew $driver $slew_corner]
+        puts [format "ECO: %s at %s skew %.1f ps, %s pin %s: %s from %s to %s, worst excess %.1f to %.1f ps, leaf slew %.1f ps at %s" \
+                $clock $corner $skew $end $pin $name $cell $next $excess [lindex $after 0] $slew $slew_corner]
+        if {[lindex $after 0] < [lindex $best 0] && $slew <= $slew_limit} {
+          set best_cell $next
+          set best $after
         }
       }
-      puts [format "ECO: %s round %d, %d groups from %.1f to %.1f ps, target %.1f ps, %d early" $port $round \
-        [llength $drivers] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target [llength $early]]
-      if {[llength $early] == 0} {
+      eco_clock_swap $driver $best_cell
+      dict set done $name 1
+      if {$best_cell ne $cell} {
+        puts "ECO: $name keeps $best_cell"
+        set worst [eco_clock_excess $limit $margin $corners]
+        incr steps
+        set stepped 1
         break
       }
-      foreach driver $early {
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$driver findITerm $input] getNet]
-        lassign [$driver getLocation] x y
-        set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
-          -load_pins [get_pins "[$driver getName]/$input"] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name eco_clock_delay -net_name eco_clock_delay_net
-        incr added
-      }
+    }
+    if {!$stepped} {
+      puts "ECO: neither end of the range takes another step: trim ends"
+      break
     }
   }
-  return $added
+  if {$steps >= $budget} {
+    puts "ECO: trim budget of $budget steps spent"
+  }
+  eco_clock_excess $limit $margin $corners "after the trim"
+  puts "ECO: $steps leaf resizing steps"
+
+  # Apply the constraint file's derates again
+  set file [open $sdc]
+  set derates 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+      uplevel #0 $line
+      incr derates
+    }
+  }
+  close $file
+  if {$derates == 0} {
+    error "no set_timing_derate line in $sdc"
+  }
+  return $steps
 }

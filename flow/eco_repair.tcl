@@ -19,7 +19,11 @@ eco_step "open the edit"
 # A register left far from the rest of its leaf sits at the end of a long,
 # resistive clock wire, and a stronger leaf driver does not sharpen its edge.
 # Each group of such registers within ECO_CLOCK_GROUP_UM of each other gets a
-# leaf buffer of its own, placed at their centre.
+# leaf buffer of its own, placed at their centre. Where the leaf driver is a
+# buffer, the new one is its sibling: same cell, driven from the leaf driver's
+# input net, so that it adds no stage to the pins' insertion delay. Run 012's
+# repair put the buffer behind the leaf driver, and the four pins it served
+# then arrived 4 to 22 ps after the latest other register at SS.
 set typical [eco_typical_corner]
 set limit $::env(ECO_CLOCK_SLEW_PS)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -61,24 +65,36 @@ dict for {net pins} $far {
     set y [format %.3f [expr {$sum_y / [llength $members] / $dbu}]]
     incr clock_buffers
     puts "ECO: clock buffer $clock_buffers on [get_full_name $net] for [llength $members] pins at ($x, $y)"
-    set options [list -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $members -location [list $x $y] \
-                   -buffer_name eco_clock_buffer -net_name eco_clock_net]
-    if {[llength $members] > 1} {
-      lappend options -net $net
+    # The buffer goes in behind the leaf driver first, and its input then
+    # moves to the driver's input net. Moving the pins first and inserting
+    # on the parent net stops the estimator (EST-0104).
+    set cell $::env(ECO_CLOCK_BUFFER)
+    set leaf [[[sta::sta_to_db_net $net] getFirstOutput] getInst]
+    set sibling [string match BUF* [[$leaf getMaster] getName]]
+    if {$sibling} {
+      set cell [[$leaf getMaster] getName]
     }
-    insert_buffer {*}$options
+    set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $members -location [list $x $y] \
+                  -buffer_name eco_clock_buffer -net_name eco_clock_net]
+    if {$sibling} {
+      set input [get_pins [get_full_name $buffer]/A]
+      set parent [get_nets [[[$leaf findITerm A] getNet] getName]]
+      disconnect_pin $net $input
+      connect_pin $parent $input
+      puts "ECO: [get_full_name $buffer] ($cell) is a sibling of [$leaf getName] on [get_full_name $parent]"
+    }
   }
 }
 puts "ECO: $clock_buffers clock buffers for [llength [concat {*}[dict values $far]]] clock pins over $limit ps at $typical"
 eco_step "buffer far clock pins"
 
-# Delay the leaf groups that extraction reads early
-if {$::env(ECO_CLOCK_TRIM_ROUNDS) > 0} {
+# Resize the leaves at the ends of each clock's range until the skew meets its limit
+if {$::env(ECO_CLOCK_TRIM_STEPS) > 0} {
   source flow/eco_clock.tcl
-  set trimmed [eco_clock_trim $::env(CTS_DELAY_BUFFER) $::env(CTS_BALANCE_PERCENTILE) \
-                 $::env(CTS_BALANCE_TOLERANCE_PS) $::env(ECO_CLOCK_TRIM_ROUNDS)]
-  puts "ECO: $trimmed clock delay buffers"
-  eco_step "delay early clock groups"
+  set trimmed [eco_clock_trim $::env(ECO_CLOCK_LEAF_CELLS) $::env(ECO_CLOCK_SKEW_PS) $::env(ECO_CLOCK_SKEW_MARGIN_PS) \
+                 $::env(ECO_CLOCK_TRIM_STEPS) $::env(ECO_CLOCK_SKEW_CORNERS) $typical $::env(ECO_CLOCK_SLEW_PS) \
+                 $::env(ECO_CLOCK_SKEW_SDC)]
+  eco_step "resize the leaves at the ends of the clock range"
 }
 
 # Repair slew, capacitance and fanout
@@ -126,7 +142,7 @@ foreach kind {added removed resized moved} {
   puts $report "cells_$kind [llength [dict get $changes $kind]]"
 }
 puts $report "clock_buffers $clock_buffers"
-puts $report "clock_delay_buffers [expr {[info exists trimmed] ? $trimmed : 0}]"
+puts $report "clock_leaf_resizing_steps [expr {[info exists trimmed] ? $trimmed : 0}]"
 puts $report "nets_changed [llength $nets]"
 puts $report "nets_unrouted $unrouted"
 foreach {label figures} [list before $before repaired $repaired] {

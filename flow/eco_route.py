@@ -1,5 +1,6 @@
 # fec_slice incremental detailed routing
 
+import json
 import os
 import re
 import subprocess
@@ -91,17 +92,74 @@ def covering(iterm, held):
     return found
 
 
-def check_layout(database, report, threads):
-    """Check a database with the router's rule checker, in a new session."""
+def net_tiles(block, names, margin, tile):
+    """List the tiles of a square grid that the named nets' pins and wires, grown by a margin, touch, in DBU.
+
+    The rule checker's memory follows the size of the box it checks: one box
+    over the bounding boxes of all the rerouted nets came near the whole die
+    and was killed for lack of memory, so each box is one tile of the grid.
+    """
+    die = block.getDieArea()
+    tiles = set()
+    for name in names:
+        net = block.findNet(name)
+        boxes = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                 for box in [iterm.getBBox() for iterm in net.getITerms()] +
+                 [bterm.getBBox() for bterm in net.getBTerms()]]
+        wire = net.getWire()
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            path_shape = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    boxes.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+        for x_min, y_min, x_max, y_max in boxes:
+            x1 = max(x_min - margin, die.xMin()) - die.xMin()
+            y1 = max(y_min - margin, die.yMin()) - die.yMin()
+            x2 = min(x_max + margin, die.xMax()) - die.xMin()
+            y2 = min(y_max + margin, die.yMax()) - die.yMin()
+            for column in range(x1 // tile, x2 // tile + 1):
+                for row in range(y1 // tile, y2 // tile + 1):
+                    tiles.add((column, row))
+    return [[die.xMin() + column * tile, die.yMin() + row * tile,
+             min(die.xMin() + (column + 1) * tile, die.xMax()), min(die.yMin() + (row + 1) * tile, die.yMax())]
+            for column, row in sorted(tiles)]
+
+
+def check_layout(database, report, threads, boxes):
+    """Check the boxes of a database with the router's rule checker, in a new session.
+
+    The whole layout needs more than the machine's 47 GB (8 threads), and
+    three boxes over rerouted nets took 30 GB, so only the tiles around the
+    nets routed in the round are checked. Their reports are joined into one.
+    """
     if os.path.exists(report):
         os.remove(report)
-    commands = f"set_thread_count {threads}\ndrt::check_drc -output_file {report}\n"
+    if not boxes:
+        sys.exit(f"ECO: no box to check in {database}")
+    commands = [f"set_thread_count {threads}"]
+    parts = []
+    for number, (x1, y1, x2, y2) in enumerate(boxes):
+        part = f"{report}.box{number}"
+        if os.path.exists(part):
+            os.remove(part)
+        parts.append(part)
+        commands.append(f"drt::check_drc -box {{{x1} {y1} {x2} {y2}}} -output_file {part}")
     result = subprocess.run(["openroad", "-no_init", "-exit", "-db", database, "/dev/stdin"],
-                            input=commands, capture_output=True, text=True)
+                            input="\n".join(commands) + "\n", capture_output=True, text=True)
     with open(f"{report}.log", "w") as log:
         log.write(result.stdout + result.stderr)
-    if result.returncode != 0 or not os.path.exists(report):
+    missing = [part for part in parts if not os.path.exists(part)]
+    if result.returncode != 0 or missing:
         sys.exit(f"ECO: the layout check of {database} failed, log in {report}.log")
+    with open(report, "w") as joined:
+        for part in parts:
+            with open(part) as listing:
+                joined.write(listing.read())
+            os.remove(part)
 
 
 def clear_pin_access(block):
@@ -122,13 +180,42 @@ def clear_pin_access(block):
     return len(masters)
 
 
+# Side of the square tiles that the rule checker reads, in um
+CHECK_TILE_UM = 40
+
+
+def exec_phase(phase, state, state_file):
+    """Save the state and run the script again as a new process in the given phase."""
+    with open(state_file, "w") as listing:
+        json.dump(state, listing)
+    env = dict(os.environ, ECO_ROUTE_PHASE=phase)
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os.execvpe("openroad", ["openroad", "-no_init", "-threads", os.environ.get("THREADS", "4"), "-exit",
+                           "-python", os.path.abspath(__file__)], env)
+
+
 def main():
+    # Phases
+    # Each round routes in one process and checks the layout in the next:
+    # the routing session keeps the router's memory (15 GB for 188 nets on
+    # 79,000 held ones) after it ends, and a check of the whole layout beside
+    # it was killed for lack of memory. Each phase starts the next with exec,
+    # handing over its state in a file.
     stem = os.environ["ECO_STEM"]
     reports = os.environ["REPORTS_DIR"]
     env = os.environ
-    steps = []
-    started = time.time()
-    step_start = started
+    state_file = f"{stem}_route_state.json"
+    phase = env.get("ECO_ROUTE_PHASE", "first")
+    if phase == "first":
+        if os.path.exists(state_file):
+            os.remove(state_file)
+        state = {"round": 1, "attempt": 0, "steps": [], "released": [], "started": time.time()}
+    else:
+        with open(state_file) as listing:
+            state = json.load(listing)
+    steps = state["steps"]
+    step_start = time.time()
 
     def step(name):
         nonlocal step_start
@@ -138,180 +225,209 @@ def main():
         print(f"ECO: step \"{name}\" took {seconds:.0f} s, peak {memory:.1f} GB", flush=True)
         step_start = time.time()
 
-    # Read the placed database
+    report = f"{reports}/eco_drc.rpt"
+    check_report = f"{reports}/eco_check_drc.rpt"
+    rounds = 4
+    if phase == "check":
+        check(state, step, report, check_report, rounds, state_file)
+    else:
+        route(state, step, phase, report, state_file)
+
+
+def release_to_router(state, names, reason):
+    """Give nets back to the router."""
+    for name in sorted(names):
+        if name not in state["to_route"]:
+            state["to_route"].append(name)
+            state["released"].append(name)
+        if name not in state["pending"]:
+            state["pending"].append(name)
+        print(f"ECO: net {name} is routed again, {reason}", flush=True)
+
+
+def route(state, step, phase, report, state_file):
+    """Route the pending nets with every other routed net held, and write the database."""
+    stem = os.environ["ECO_STEM"]
+    reports = os.environ["REPORTS_DIR"]
+    env = os.environ
+    round_number = state["round"]
+
+    # Read the placed database, or the routed one of the last round
     tech = Tech()
     design = Design(tech)
-    design.readDb(f"{stem}_placed.odb")
+    design.readDb(f"{stem}_placed.odb" if phase == "first" else f"{stem}_routed.odb")
     block = design.getBlock()
     signal_nets = [net for net in block.getNets()
                    if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")]
-    to_route = [net.getName() for net in signal_nets
-                if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
-    signal_names = {net.getName() for net in signal_nets}
-    routed = sum(1 for net in signal_nets if net.getWire() is not None)
-    print(f"ECO: {routed} routed nets, {len(to_route)} nets to route", flush=True)
+    if phase == "first":
+        state["to_route"] = [net.getName() for net in signal_nets
+                             if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
+        state["pending"] = list(state["to_route"])
+        state["routed"] = sum(1 for net in signal_nets if net.getWire() is not None)
+        state["signal_names"] = sorted(net.getName() for net in signal_nets)
+        print(f"ECO: {state['routed']} routed nets, {len(state['to_route'])} nets to route", flush=True)
+    pending = state["pending"]
     run_tcl(design, f"set_routing_layers -signal {env['MIN_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}"
                     f" -clock {env['MIN_CLOCK_LAYER']}-{env['MAX_ROUTING_LAYER']}")
     adjustments = env["GRT_LAYER_ADJUSTMENTS"].split()
     for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
         run_tcl(design, f"set_global_routing_layer_adjustment {layer} {adjustment}")
     run_tcl(design, f"set_thread_count {env['ROUTE_THREADS']}")
-    step("read the placed database")
+    step(f"read the database, round {round_number}")
 
-    # Give nets back to the router
-    released = []
-    pending = list(to_route)
+    # Hold every routed net as special wiring
+    # Detailed routing on the whole routed database takes as much memory as
+    # a full route (38 GB), because every routed net enters its workers. Held
+    # as special wires, the untouched nets stay as they are and count only as
+    # obstacles, and only the pending nets are routed. Their guides are set
+    # aside, because the router rejects guides on special nets (DRT-0218).
+    held = {}
+    for net in signal_nets:
+        if net.getWire() is not None and net.getName() not in pending:
+            guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
+                      for guide in net.getGuides()]
+            net.clearGuides()
+            held[net.getName()] = (net, *hold(net), guides)
+    print(f"ECO: round {round_number}, {len(held)} routed nets held, {len(pending)} nets to route", flush=True)
+    step(f"hold the routed nets, round {round_number}")
 
-    def release_to_router(names, reason):
-        for name in sorted(names):
-            if name not in to_route:
-                to_route.append(name)
-                released.append(name)
-            if name not in pending:
-                pending.append(name)
-            print(f"ECO: net {name} is routed again, {reason}", flush=True)
+    # Route the pending nets
+    # A held net can block a new pin. The router then stops on a pin without
+    # an access point (DRT-1231), or keeps a violation against the held
+    # wiring that no iteration clears. Short passes find such nets, which are
+    # released, and routing starts again from global routing. One full pass
+    # then routes every net.
+    short_iterations = min(10, int(env["ROUTE_ITERATIONS"]))
+    full = False
+    reroute = True
+    passes = 6
+    for number in range(1, passes + 1):
+        state["attempt"] += 1
+        attempt = state["attempt"]
+        iterations = env["ROUTE_ITERATIONS"] if full else short_iterations
 
-    # Route the nets without wires, in rounds
-    # Each round holds every other routed net as special wiring, routes, and
-    # then checks the whole layout with the held nets back in place. The
-    # router does not check corner spacing against special wiring, so the
-    # nets of such a violation, on both sides, are routed again in the next
-    # round, with every other net held.
-    report = f"{reports}/eco_drc.rpt"
-    check_report = f"{reports}/eco_check_drc.rpt"
-    rounds = 4
-    attempt = 0
-    for round_number in range(1, rounds + 1):
+        # Compute the pin access again
+        # The routed database keeps the access points of its first routing,
+        # and the new and resized cells have none. The router stops with a
+        # segfault in dbITerm::setAccessPoint when it writes back into such a
+        # mixed set. Global routing then starts from the same access points as
+        # detailed routing, or a pin across a tile edge can end outside its
+        # net's guides (DRT-0215, DRT-0218).
+        masters = clear_pin_access(block)
+        run_tcl(design, "pin_access")
+        print(f"ECO: pin access computed again for {masters} masters", flush=True)
 
-        # Hold every routed net as special wiring
-        # Detailed routing on the whole routed database takes as much memory
-        # as a full route (38 GB), because every routed net enters its
-        # workers. Held as special wires, the untouched nets stay as they
-        # are and count only as obstacles, and only the nets without wires
-        # are routed. Their guides are set aside, because the router rejects
-        # guides on special nets (DRT-0218).
-        held = {}
-        for net in signal_nets:
-            if net.getWire() is not None and net.getName() not in pending:
-                guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
-                          for guide in net.getGuides()]
+        # Route globally around the held wiring
+        # The guides left on the pending nets are replaced (DRT-0218).
+        if reroute:
+            for name in pending:
+                net = block.findNet(name)
+                if net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
                 net.clearGuides()
-                held[net.getName()] = (net, *hold(net), guides)
-        print(f"ECO: round {round_number}, {len(held)} routed nets held, {len(pending)} nets to route", flush=True)
-        step(f"hold the routed nets, round {round_number}")
+            run_tcl(design, f"global_route -allow_congestion -congestion_report_file {reports}/eco_congestion.rpt")
+            reroute = False
 
-        # Route the nets without wires
-        # A held net can block a new pin. The router then stops on a pin
-        # without an access point (DRT-1231), or keeps a violation against
-        # the held wiring that no iteration clears. Short passes find such
-        # nets, which are released, and routing starts again from global
-        # routing. One full pass then routes every net.
-        short_iterations = min(10, int(env["ROUTE_ITERATIONS"]))
+        # Route in detail
+        log = f"{reports}/eco_route_{attempt}.log"
+        if os.path.exists(report):
+            os.remove(report)
+        print(f"ECO: detailed routing pass {attempt}, {iterations} iterations, {len(pending)} nets", flush=True)
+        command = (f"detailed_route -output_drc {report} -droute_end_iter {iterations}"
+                   " -drc_report_iter_step 5 -verbose 1")
+        blocking = set()
+        try:
+            run_tcl(design, f"tee -file {log} {{{command}}}")
+        except RuntimeError as error:
+            with open(log) as listing:
+                pins = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", listing.read())
+            if not pins:
+                sys.exit(f"ECO: detailed routing failed: {error}")
+            for pin in pins:
+                iterm = block.findITerm(pin)
+                if iterm is None:
+                    sys.exit(f"ECO: {pin} has no access point and is not in the database")
+                found = covering(iterm, held)
+                if iterm.getNet() is not None and iterm.getNet().getName() in held:
+                    found.add(iterm.getNet().getName())
+                if not found:
+                    sys.exit(f"ECO: {pin} has no access point, and no held net covers it")
+                print(f"ECO: {pin} has no access point, held nets over it: {' '.join(sorted(found))}", flush=True)
+                blocking |= found
+            reason = "it covers a pin without an access point"
+        else:
+            if not os.path.exists(report):
+                sys.exit(f"ECO: detailed routing wrote no violation report {report}")
+            violations = read_violations(report)
+            blocking = {name for names in violations for name in names if name in held}
+            print(f"ECO: pass {attempt} left {len(violations)} violations, {len(blocking)} on held nets",
+                  flush=True)
+            if not blocking and (not violations or full):
+                break
+            reason = "a violation against it remained"
+        if number == passes:
+            sys.exit(f"ECO: held nets still block the routing after {passes} passes")
+        if not blocking:
+            full = True
+            continue
+
+        # Release the blocking nets
+        for name in blocking:
+            net, wire, swire, guides = held.pop(name)
+            release(net, wire, swire)
+        release_to_router(state, blocking, reason)
         full = False
         reroute = True
-        passes = 6
-        for number in range(1, passes + 1):
-            attempt += 1
-            iterations = env["ROUTE_ITERATIONS"] if full else short_iterations
+    step(f"route the changed nets, round {round_number}")
 
-            # Compute the pin access again
-            # The routed database keeps the access points of its first
-            # routing, and the new and resized cells have none. The router
-            # stops with a segfault in dbITerm::setAccessPoint when it writes
-            # back into such a mixed set. Global routing then starts from the
-            # same access points as detailed routing, or a pin across a tile
-            # edge can end outside its net's guides (DRT-0215, DRT-0218).
-            masters = clear_pin_access(block)
-            run_tcl(design, "pin_access")
-            print(f"ECO: pin access computed again for {masters} masters", flush=True)
+    # Give the held nets their wiring and guides back
+    for net, wire, swire, guides in held.values():
+        release(net, wire, swire)
+        for layer, via_layer, box, congested in guides:
+            odb.dbGuide.create(net, layer, via_layer, box, congested)
 
-            # Route globally around the held wiring
-            # The guides that the edit session left on the changed nets are
-            # replaced (DRT-0218).
-            if reroute:
-                for name in pending:
-                    net = block.findNet(name)
-                    if net.getWire() is not None:
-                        odb.dbWire_destroy(net.getWire())
-                    net.clearGuides()
-                run_tcl(design, f"global_route -allow_congestion -congestion_report_file {reports}/eco_congestion.rpt")
-                reroute = False
+    # Write the database for the check
+    # The check runs in a process of its own, because the router's session
+    # still sees the held nets as special wiring and keeps its memory. A
+    # violation that names only untouched nets was there before.
+    design.writeDb(f"{stem}_routed.odb")
+    state["unrouted"] = [name for name in state["to_route"] if block.findNet(name).getWire() is None]
+    state["round_nets"] = list(pending)
+    step(f"write the database, round {round_number}")
+    exec_phase("check", state, state_file)
 
-            # Route in detail
-            log = f"{reports}/eco_route_{attempt}.log"
-            if os.path.exists(report):
-                os.remove(report)
-            print(f"ECO: detailed routing pass {attempt}, {iterations} iterations, {len(pending)} nets", flush=True)
-            command = (f"detailed_route -output_drc {report} -droute_end_iter {iterations}"
-                       " -drc_report_iter_step 5 -verbose 1")
-            blocking = set()
-            try:
-                run_tcl(design, f"tee -file {log} {{{command}}}")
-            except RuntimeError as error:
-                with open(log) as listing:
-                    pins = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", listing.read())
-                if not pins:
-                    sys.exit(f"ECO: detailed routing failed: {error}")
-                for pin in pins:
-                    iterm = block.findITerm(pin)
-                    if iterm is None:
-                        sys.exit(f"ECO: {pin} has no access point and is not in the database")
-                    found = covering(iterm, held)
-                    if iterm.getNet() is not None and iterm.getNet().getName() in held:
-                        found.add(iterm.getNet().getName())
-                    if not found:
-                        sys.exit(f"ECO: {pin} has no access point, and no held net covers it")
-                    print(f"ECO: {pin} has no access point, held nets over it: {' '.join(sorted(found))}", flush=True)
-                    blocking |= found
-                reason = "it covers a pin without an access point"
-            else:
-                if not os.path.exists(report):
-                    sys.exit(f"ECO: detailed routing wrote no violation report {report}")
-                violations = read_violations(report)
-                blocking = {name for names in violations for name in names if name in held}
-                print(f"ECO: pass {attempt} left {len(violations)} violations, {len(blocking)} on held nets",
-                      flush=True)
-                if not blocking and (not violations or full):
-                    break
-                reason = "a violation against it remained"
-            if number == passes:
-                sys.exit(f"ECO: held nets still block the routing after {passes} passes")
-            if not blocking:
-                full = True
-                continue
 
-            # Release the blocking nets
-            for name in blocking:
-                net, wire, swire, guides = held.pop(name)
-                release(net, wire, swire)
-            release_to_router(blocking, reason)
-            full = False
-            reroute = True
-        step(f"route the changed nets, round {round_number}")
-
-        # Give the held nets their wiring and guides back
-        for net, wire, swire, guides in held.values():
-            release(net, wire, swire)
-            for layer, via_layer, box, congested in guides:
-                odb.dbGuide.create(net, layer, via_layer, box, congested)
-
-        # Write the database and check the layout with every net in place
-        # The check runs in a session of its own, because the router's own
-        # session still sees the held nets as special wiring. A violation
-        # that names only untouched nets was there before.
-        design.writeDb(f"{stem}_routed.odb")
-        check_layout(f"{stem}_routed.odb", check_report, env["ROUTE_THREADS"])
-        rerouted = set(to_route)
-        new = [names for names in read_violations(check_report) if names & rerouted]
-        between = {name for names in new if len(names) > 1 for name in names if name in signal_names}
-        print(f"ECO: round {round_number} check, {len(new)} violations on routed nets,"
-              f" {len(between)} nets in violations between nets", flush=True)
-        step(f"write and check the layout, round {round_number}")
-        if not between or round_number == rounds:
-            break
-        pending = []
-        release_to_router(between, "the check found a violation on it")
-    unrouted = [name for name in to_route if block.findNet(name).getWire() is None]
+def check(state, step, report, check_report, rounds, state_file):
+    """Check the routed layout, and route again the nets in violations between nets."""
+    stem = os.environ["ECO_STEM"]
+    reports = os.environ["REPORTS_DIR"]
+    round_number = state["round"]
+    # Find the tiles around the nets routed in this round
+    # Tiles away from them are unchanged since the last check.
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(f"{stem}_routed.odb")
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    boxes = net_tiles(block, state.get("round_nets", state["pending"]), 2 * dbu, CHECK_TILE_UM * dbu)
+    area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes) / dbu ** 2
+    print(f"ECO: checking {len(boxes)} tiles of {CHECK_TILE_UM} um around the nets routed in round {round_number},"
+          f" {area:.0f} um2", flush=True)
+    check_layout(f"{stem}_routed.odb", check_report, os.environ["ROUTE_THREADS"], boxes)
+    rerouted = set(state["to_route"])
+    signal_names = set(state["signal_names"])
+    new = [names for names in read_violations(check_report) if names & rerouted]
+    between = {name for names in new if len(names) > 1 for name in names if name in signal_names}
+    print(f"ECO: round {round_number} check, {len(new)} violations on routed nets,"
+          f" {len(between)} nets in violations between nets", flush=True)
+    step(f"check the layout, round {round_number}")
+    if between and round_number < rounds:
+        state["round"] += 1
+        state["pending"] = []
+        release_to_router(state, between, "the check found a violation on it")
+        exec_phase("route", state, state_file)
+    unrouted = state["unrouted"]
+    to_route = state["to_route"]
     violations = len(read_violations(report))
 
     # Report
@@ -320,14 +436,14 @@ def main():
     # which the router and the deck accept.
     pairs = sum(1 for names in new if len(names) > 1)
     with open(f"{reports}/eco_summary.txt", "a") as summary:
-        summary.write(f"nets_held {routed - len(released)}\n")
-        summary.write(f"nets_released {len(released)}\n")
+        summary.write(f"nets_held {state['routed'] - len(state['released'])}\n")
+        summary.write(f"nets_released {len(state['released'])}\n")
         summary.write(f"nets_rerouted {len(to_route)}\n")
         summary.write(f"nets_left_unrouted {len(unrouted)}\n")
         summary.write(f"route_violations {violations}\n")
         summary.write(f"check_violations_between_nets {pairs}\n")
         summary.write(f"check_violations_single_net {len(new) - pairs}\n")
-        for name, seconds, memory in steps:
+        for name, seconds, memory in state["steps"]:
             summary.write(f"step {chr(34) + name + chr(34):<40} {seconds:6.0f} s {memory:5.1f} GB\n")
     with open(f"{reports}/eco_nets_rerouted.txt", "w") as listing:
         listing.write("".join(f"{name}\n" for name in to_route))
@@ -340,7 +456,8 @@ def main():
     if pairs:
         sys.exit(f"ECO: the layout check found {pairs} violations between a routed net and another,"
                  f" listed in {check_report}")
-    print(f"ECO: routing done in {time.time() - started:.0f} s")
+    os.remove(state_file)
+    print(f"ECO: routing done in {time.time() - state['started']:.0f} s")
 
 
 if __name__ == "__main__":

@@ -245,10 +245,25 @@ proc eco_place {} {
       lappend locked $inst
     }
   }
-  puts "ECO: [llength $locked] cells locked for legalization"
+  # Resized cells of the clock tree are FIRM, which the legalizer leaves
+  # where they are: they take PLACED for the legalization and FIRM again
+  # after it.
+  set firm {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $before $name] &&
+        [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
+  puts "ECO: [llength $locked] cells locked and [llength $firm] resized FIRM cells freed for legalization"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
   }
   check_placement -verbose
 }

@@ -75,7 +75,7 @@ $$($(1)_TARGETS) $(DESIGN_NAME)_$(1)-extract $(DESIGN_NAME)_$(1)-repair: private
 $$($(1)_TARGETS): private REPORTS_DIR := $$($(2)_DIR)/reports
 $(DESIGN_NAME)_$(1)-extract $(DESIGN_NAME)_$(1)-repair: private REPORTS_DIR := $$($(2)_DIR)/reports/repair
 $(DESIGN_NAME)_$(1)-repair: private ECO_CLOCK_SLEW_PS := 1000
-$(DESIGN_NAME)_$(1)-repair: private ECO_CLOCK_TRIM_ROUNDS := 0
+$(DESIGN_NAME)_$(1)-repair: private ECO_CLOCK_TRIM_STEPS := 0
 $(DESIGN_NAME)_$(1)-repair: private ROUTE_HOLD_BUFFER_PCT := $$(REVISION_HOLD_BUFFER_PCT)
 
 $(1)_ENV = env ECO_NAME=$(1) ECO_DB=$$($(2)_START) ECO_SYNTH=$$($(2)_NETLIST) ECO_NETLIST=$$($(2)_DIR)/netlist.tcl \
