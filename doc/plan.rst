@@ -265,8 +265,7 @@ placed too late, which the balance now offsets. Detailed routing runs only when 
 setup at SS is no worse than -20 ps.
 
 The routed database is then extracted by sign-off, and a repair ECO works on those parasitics at SS, TT and FF. It
-gives far clock pins a leaf buffer of their own, the same cell as their leaf driver and driven from that driver's
-input, so that it adds no stage to their insertion delay. It then resizes the leaf buffers at the two ends of each
+gives far clock pins a leaf buffer of their own behind their leaf driver. It then resizes the leaf buffers at the two ends of each
 clock's range, weaker where the earliest register clock pin sits and stronger where the latest does, keeping a cell
 only where it lowers the skew without derates and keeps the leaf's clock-pin slew under 55 ps at TT, until the skew
 lies 5 ps under the own limit of 60 ps at SS and FF or no end improves. Resizing leaves every net's pins as they

@@ -19,11 +19,14 @@ eco_step "open the edit"
 # A register left far from the rest of its leaf sits at the end of a long,
 # resistive clock wire, and a stronger leaf driver does not sharpen its edge.
 # Each group of such registers within ECO_CLOCK_GROUP_UM of each other gets a
-# leaf buffer of its own, placed at their centre. Where the leaf driver is a
-# buffer, the new one is its sibling: same cell, driven from the leaf driver's
-# input net, so that it adds no stage to the pins' insertion delay. Run 012's
-# repair put the buffer behind the leaf driver, and the four pins it served
-# then arrived 4 to 22 ps after the latest other register at SS.
+# leaf buffer of its own behind their leaf driver, placed at their centre.
+# The pins it serves arrive later, by 4 to 22 ps over the latest other
+# register at SS in run 012, and the skew trim below may upsize it. Run 013
+# made the new buffer a sibling of the leaf driver instead, driven from its
+# input net: where that net came from a BUFx2 of a delay chain, the sibling's
+# load and wire slowed the whole branch by about 40 ps, and the timer did not
+# show it before extraction, because a net whose pins the edit changes keeps
+# its extracted parasitics in the edit session.
 set typical [eco_typical_corner]
 set limit $::env(ECO_CLOCK_SLEW_PS)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -65,24 +68,12 @@ dict for {net pins} $far {
     set y [format %.3f [expr {$sum_y / [llength $members] / $dbu}]]
     incr clock_buffers
     puts "ECO: clock buffer $clock_buffers on [get_full_name $net] for [llength $members] pins at ($x, $y)"
-    # The buffer goes in behind the leaf driver first, and its input then
-    # moves to the driver's input net. Moving the pins first and inserting
-    # on the parent net stops the estimator (EST-0104).
-    set cell $::env(ECO_CLOCK_BUFFER)
-    set leaf [[[sta::sta_to_db_net $net] getFirstOutput] getInst]
-    set sibling [string match BUF* [[$leaf getMaster] getName]]
-    if {$sibling} {
-      set cell [[$leaf getMaster] getName]
+    set options [list -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $members -location [list $x $y] \
+                   -buffer_name eco_clock_buffer -net_name eco_clock_net]
+    if {[llength $members] > 1} {
+      lappend options -net $net
     }
-    set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $members -location [list $x $y] \
-                  -buffer_name eco_clock_buffer -net_name eco_clock_net]
-    if {$sibling} {
-      set input [get_pins [get_full_name $buffer]/A]
-      set parent [get_nets [[[$leaf findITerm A] getNet] getName]]
-      disconnect_pin $net $input
-      connect_pin $parent $input
-      puts "ECO: [get_full_name $buffer] ($cell) is a sibling of [$leaf getName] on [get_full_name $parent]"
-    }
+    insert_buffer {*}$options
   }
 }
 puts "ECO: $clock_buffers clock buffers for [llength [concat {*}[dict values $far]]] clock pins over $limit ps at $typical"
