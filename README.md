@@ -35,10 +35,14 @@ The whole sign-off of the routed database before the ECO (`signoff run signoff/f
 --record`, figures in `runs/signoff.csv`) ended in SIGNOFF FAIL: 24 groups passed, among them routing, LVS, power,
 IR drop and the outline goal, and DRC was clean but failed on the stale `fec_slice:drc` row of `signoff/pending`,
 since removed. Open there: hold at FF (11 of 37,658 endpoints, worst -9.5 ps), slew (7 pins at SS, worst 321.9 ps;
-19 at FF, worst 340 ps) and the clock-pin slew of 5 pins at TT (worst 87.0 ps). The repair ECO's database (`build/fec_slice/eco.odb`,
-the one `make signoff` judges) has not had a sign-off run: its stage stopped when the rule check after routing was
-killed for lack of memory, and fill, extraction and streaming were finished by hand with the stage's scripts
-(run 012's record). The own clock skew limit of 60 ps at SS is missed after three attempts, listed with its figure.
+19 at FF, worst 340 ps) and the clock-pin slew of 5 pins at TT (worst 87.0 ps). The repair ECO's database (`build/fec_slice/eco.odb`, the one `make signoff` judges) has not had a sign-off run.
+Run 013 repeated the repair ECO with a skew trim that resizes the leaf buffers at both ends of the clock range (62.7 ps
+read at SS before routing, against 69.8), a rule check after each routing round on 40 um tiles in a process of its own
+(the whole-layout check needs more than the machine's 47 GB), and sibling buffers for the far clock pins. Routing
+converged in four rounds with 214 nets rerouted and 79,403 held, but the sibling buffers loaded a delay-chain cell and
+extraction read hold misses at every corner (-26.6 ps at SS) and 98.6 ps of skew, so that database was not signed
+off and the far pins went back to buffers behind their leaf (runs/013_repair_eco.rst). The own clock skew limit of
+60 ps at SS is missed after three attempts, listed with its figure.
 
 ECO 1 and ECO 2 are written: patches in `eco/` whose copies pass their tests and benches, with new bench cases that
 fail without each change, revision flows that copy the changed cones into the routed database, and a whole sign-off
@@ -53,7 +57,7 @@ whole run on the run 012 database before the repair ECO.
 | target | specification | measured | source |
 |---|---|---|---|
 | DSP clock, SS 0.63 V 100 C, 5% OCV | 941 ps | setup met in every mode and corner, worst slack +17.9 ps at SS | sign-off |
-| hold, SS TT FF | no violation | SS +0.3 ps, TT +1.2 ps; FF misses on 11 endpoints, worst -9.5 ps, -30.8 ps in all; after the repair ECO FF -0.3 ps on 1 endpoint (flow's timer) | sign-off; run 012 ECO |
+| hold, SS TT FF | no violation | SS +0.3 ps, TT +1.2 ps; FF misses on 11 endpoints, worst -9.5 ps, -30.8 ps in all; after run 012's repair ECO FF -0.3 ps on 1 endpoint, after run 013's -26.6 ps at SS on 6 (flow's timer) | sign-off; runs 012, 013 |
 | slew | 320 ps | 7 pins over at SS (worst 321.9 ps), 5 at TT, 19 at FF (worst 340 ps); none after the repair ECO (flow's timer) | sign-off; run 012 ECO |
 | cells | about 52,000 (estimate) | 64,027 synthesized, 77,478 routed (3,358 clock delay buffers), 86 more in the repair ECO | run 012 |
 | throughput | one frame per 1,536 cycles, 45 Gb/s coded | 1,536 cycles, 45.3 Gb/s (bench `workload`) | sign-off bench |
@@ -61,7 +65,7 @@ whole run on the run 012 database before the repair ECO.
 | keep-out | 24 x 24 um, midline, one third in from the west | no cells, no signal or supply shape below M5 | `make check-floorplan` on the repair ECO database of run 012 |
 | layers | signals on M1 to M7 | no signal shape above M7 | `make check-floorplan` |
 | SLVT share | at most 35% of cells | 2.6% | run 012 |
-| clock tree | port registers within 30 ps of the mean; own limit 60 ps of skew | skew 69.8 ps at SS and 53.8 ps at FF before the repair ECO, 92.2 and 64.0 ps after it | `make clock-report` |
+| clock tree | port registers within 30 ps of the mean; own limit 60 ps of skew | skew 69.8 ps at SS and 53.8 ps at FF before the repair ECO, 92.2 and 64.0 ps after run 012's repair, 98.6 ps at SS after run 013's | `make clock-report`; run 013 |
 | clock-pin slew | 60 ps at TT | 5 pins over, worst 87.0 ps; 44.4 ps after the repair ECO (flow's timer) | sign-off; run 012 ECO |
 | routing | no violation, no overflow | no overflow, 0 violations after 7 detailed-routing iterations; sign-off's routing check passes, 682,090 um of wire | run 012, sign-off |
 | DRC, LVS | no class of error beyond a stock block's | DRC clean (145 of 722 windows, as the deck samples), LVS passes | sign-off |
