@@ -54,10 +54,12 @@ the sibling's input and the new wire to the far pins::
 
 so the whole branch arrives about 40 ps later, and ``report_clock_latency`` without derates (the clock report's
 measure) gives 397.2 to 495.8 ps at SS, 98.6 ps of skew. The edit session did not show this: the trim still read
-461.3 ps as the latest arrival after the sibling buffers were in, and hold repair saw +5.1 ps at SS. A net whose pins
-the edit changes keeps the extracted parasitics that sign-off wrote for it, so the timer went on using the old wire
-of the delay-chain net. That weakness stays in the stage for every changed net; the figures after fill and
-extraction are the ones to trust.
+461.3 ps as the latest arrival after the sibling buffers were in, and hold repair saw +5.1 ps at SS. The sibling's
+input was moved with the timer's network edits (``disconnect_pin``, ``connect_pin``), since ``insert_buffer`` on the
+parent net stopped with EST-0104, and the delay-chain net then kept the extracted parasitics that sign-off wrote for
+it, without the new load and wire. Nets that the repair commands change themselves (``insert_buffer``,
+``repair_design``, ``repair_timing``) get placement estimates; whether every such net does was not checked, so the
+figures after fill and extraction are the ones to trust.
 
 Routing and the layout check
 ----------------------------
