@@ -200,7 +200,26 @@ SS model written from ``fec_slice_func.sdc``, with port drivers    1,623 arcs fa
 Check results
 -------------
 
-The routed levels have not been checked yet. The figures below come from a trial on the clock tree database
+The delivered levels have not been checked yet, since no level is signed off. A trial on run 012's routed and
+finished database before its repair ECO (``make check-views VIEWS_STEM=final VIEWS_SOURCE_TARGET=``, views in
+``build/views/fec_slice_final_trial``, parasitics extracted) passed: the LEF abstract matched all 563 pins and 595 pin
+shapes, with obstructions on 13 layers and the keep-out open on M1 to M4 and the four Vt implant layers, and at each
+corner 1,632 arcs (512 setup, 508 hold, 604 clock-to-output, 8 clock tree paths) agreed with flat timing within
+0.001 ps, with no port path at an SRAM.
+
+==========================================  ==================  ==================  ==================
+figure, routed trial                        SS                  TT                  FF
+==========================================  ==================  ==================  ==================
+largest difference, model against flat      0.001 ps            0.001 ps            0.001 ps
+at 3 fF, ``scan_out``, largest              -6.9 ps             -7.2 ps             -7.3 ps
+earliest clock-to-output, sooner by         19.6 ps             13.4 ps             9.8 ps
+==========================================  ==================  ==================  ==================
+
+At 3 fF the functional outputs stayed within the 2.0 ps tolerance and 7 or 8 of the ``scan_out`` bits went beyond
+it, as in the earlier trial. The views took about 10 minutes and the check about 33, most of it the flat timing of
+each corner.
+
+The earlier figures below come from a trial on the clock tree database
 (``6_cts.odb``) of the flow at this revision, with wires estimated from placement (``VIEWS_PARASITICS=estimated``) and a GDS
 streamed from that database. They show that the views and the check run end to end, and are not figures of the
 delivered block.

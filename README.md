@@ -48,7 +48,9 @@ ECO 1 and ECO 2 are written: patches in `eco/` whose copies pass their tests and
 fail without each change, revision flows that copy the changed cones into the routed database, and a whole sign-off
 of each revision from its patched copy (`make signoff-revisions`). The revision edits were proved equivalent to the
 resynthesized netlists on trial databases, but no revision has been routed or signed off. The hand-off views and
-their check (`make views`, `make check-views`) ran end to end only on a clock tree trial database. `make signoff`
+their check (`make views`, `make check-views`) ran end to end on a clock tree trial and on run 012's routed database
+before its repair ECO, where they passed (1,632 arcs per corner within 0.001 ps of flat timing, 563 LEF pins; see
+`doc/integration.rst`), but not on a signed-off level. `make signoff`
 has not been run from a clean checkout.
 
 Figures below come from the runs named, made on the commit that adds their record in `runs/`; "sign-off" means the
