@@ -21,9 +21,10 @@ run  change                              stage          WNS (ps)  TNS (ps)  hold
 011  all fixes on run 009, stopped       global route   -16.6     -46.4     -16.8  0                  n/a  n/a
 012  full pass with the closure fixes    route, ECO     +17.9     0         -9.5   0                  0    n/a
 013  repair ECO: trim, sibling buffers   repair ECO     +17.9     0         -26.6  n/a                n/a  n/a
+014  repair ECO: trim, leaf buffers      repair ECO     +17.9     0         -0.3   n/a                n/a  n/a
 ===  ==================================  =============  ========  ========  =====  =================  ===  =============
 
 Records of the runs that decided something: :doc:`001_first_synthesis`, :doc:`002_power_grid`,
 :doc:`003_two_decoders`,
 :doc:`004_scan_area`, :doc:`005_clock_tree`, :doc:`006_global_route_trial`, :doc:`007_clock_balance`, :doc:`008_route`, :doc:`009_west_blockage`, :doc:`010_hold_repair_trial`, :doc:`011_full_pass_stopped`, :doc:`012_full_pass`,
-:doc:`013_repair_eco`.
+:doc:`013_repair_eco`, :doc:`014_repair_eco`.

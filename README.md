@@ -41,7 +41,10 @@ read at SS before routing, against 69.8), a rule check after each routing round 
 (the whole-layout check needs more than the machine's 47 GB), and sibling buffers for the far clock pins. Routing
 converged in four rounds with 214 nets rerouted and 79,403 held, but the sibling buffers loaded a delay-chain cell and
 extraction read hold misses at every corner (-26.6 ps at SS) and 98.6 ps of skew, so that database was not signed
-off and the far pins went back to buffers behind their leaf (runs/013_repair_eco.rst). The own clock skew limit of
+off and the far pins went back to buffers behind their leaf (runs/013_repair_eco.rst). Run 014 ran the stage so
+(runs/014_repair_eco.rst): hold +5.1 ps at SS, +5.8 at TT and -0.3 ps on one FF endpoint, no slew violation and
+clock-pin slew 44.4 ps in the flow's timer, and 84.5 ps of skew at SS; `build/fec_slice/eco.odb` is now its
+database, which has not had a sign-off run. The own clock skew limit of
 60 ps at SS is missed after three attempts, listed with its figure.
 
 ECO 1 and ECO 2 are written: patches in `eco/` whose copies pass their tests and benches, with new bench cases that
@@ -67,7 +70,7 @@ whole run on the run 012 database before the repair ECO.
 | keep-out | 24 x 24 um, midline, one third in from the west | no cells, no signal or supply shape below M5 | `make check-floorplan` on the repair ECO database of run 012 |
 | layers | signals on M1 to M7 | no signal shape above M7 | `make check-floorplan` |
 | SLVT share | at most 35% of cells | 2.6% | run 012 |
-| clock tree | port registers within 30 ps of the mean; own limit 60 ps of skew | skew 69.8 ps at SS and 53.8 ps at FF before the repair ECO, 92.2 and 64.0 ps after run 012's repair, 98.6 ps at SS after run 013's | `make clock-report`; run 013 |
+| clock tree | port registers within 30 ps of the mean; own limit 60 ps of skew | skew 69.8 ps at SS and 53.8 ps at FF before the repair ECO, 92.2 and 64.0 ps after run 012's repair, 98.6 ps at SS after run 013's, 84.5 and 63.1 ps after run 014's | `make clock-report`; runs 013, 014 |
 | clock-pin slew | 60 ps at TT | 5 pins over, worst 87.0 ps; 44.4 ps after the repair ECO (flow's timer) | sign-off; run 012 ECO |
 | routing | no violation, no overflow | no overflow, 0 violations after 7 detailed-routing iterations; sign-off's routing check passes, 682,090 um of wire | run 012, sign-off |
 | DRC, LVS | no class of error beyond a stock block's | DRC clean (145 of 722 windows, as the deck samples), LVS passes | sign-off |
