@@ -25,7 +25,8 @@ YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn scan place check-floorplan clean ci test cases cases-check bench picture \
-        cts grt route finish implement clock-report signoff signoff-revisions
+        cts grt route finish implement clock-report signoff signoff-revisions \
+        signoff-levels signoff-base signoff-eco1 signoff-eco2
 
 all: flow
 
@@ -116,15 +117,28 @@ clock-report:
 implement: eco-repair
 
 # Full sign-off of the three levels: the signoff command in every group and the
-# project's own checks on the base, then on both revisions. Each level is
-# judged even when an earlier one fails, and the target fails if any does.
-signoff: implement
-	bash scripts/signoff.sh; base=$$?; $(MAKE) signoff-revisions && [ $$base -eq 0 ]
+# project's own checks on each. Two jobs run at once: the base's sign-off beside
+# ECO 1's flow, then ECO 1's sign-off beside ECO 2's flow, since each sign-off
+# takes 11 to 12 GB and ECO 2 starts from ECO 1's database. ECO 2 comes first
+# in the list because its chain is the longest. Each level is judged even when
+# another fails (-k), and the target fails if any does.
+signoff:
+	$(MAKE) -j2 -k signoff-levels
+
+signoff-levels: signoff-eco2 signoff-base signoff-eco1
+
+signoff-base: implement
+	bash scripts/signoff.sh
+
+signoff-eco1: $(DESIGN_NAME)_eco1 eco1-src
+	bash scripts/signoff.sh eco1
+
+signoff-eco2: $(DESIGN_NAME)_eco2 eco2-src
+	bash scripts/signoff.sh eco2
 
 # Both ECO revisions, each built through its repair and signed off like the base
-# ECO 2 is judged even when ECO 1 fails, and the target fails if either does.
-signoff-revisions: $(DESIGN_NAME)_eco1 $(DESIGN_NAME)_eco2 eco1-src eco2-src
-	bash scripts/signoff.sh eco1; eco1=$$?; bash scripts/signoff.sh eco2 && [ $$eco1 -eq 0 ]
+signoff-revisions:
+	$(MAKE) -j2 -k signoff-eco1 signoff-eco2
 
 # Floorplan and scan targets
 # CHECK_DB names another placed database to judge.

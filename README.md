@@ -108,7 +108,7 @@ and is required: only its SIGNOFF PASS counts as signed off.
     make ci          # the test command: model, unit tests, bench, coverage and mutants, flow through placement, checks
     make flow        # synthesis, floorplan, power grid, scan, placement into build/fec_slice
     make implement   # clock tree, routing, fill, GDS, and the repair ECO on sign-off's parasitics
-    make signoff     # all three levels from a clean checkout to GDS, the signoff command and the own checks
+    make signoff     # all three levels from a clean checkout to GDS, the signoff command and the own checks (two jobs at once)
     make eco1-bench eco2-bench          # the ECO revisions' benches on their patched copies
     make fec_slice_eco1 fec_slice_eco2  # the revisions on the routed database, each through its repair
     make signoff-revisions              # both revisions, the signoff command and the own checks
