@@ -39,4 +39,4 @@ finished, extracted database (``reports/final_summary.txt``) read the same as in
 
 So ``final.odb`` is run 012's database again. The repair ECO's first pass (about 2.5 h in run 014), its second pass,
 the revisions and the sign-off runs are still to come. The stages that ended are stamped in the build folder, so a
-later ``make implement`` resumes with the repair ECO's first pass.
+later ``make implement`` resumes with the repair ECO's first pass. Run 019 did so.
