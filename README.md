@@ -14,34 +14,30 @@ macro columns are the M6 wires that cross them.
 
 ## Status
 
-Release 1.0 is not declared, and no level is signed off. The RTL is frozen at two column decoders: the die is
-373.14 x 186.57 um, which 46% starting utilization of the scan netlist and the 2:1 outline give (run 004).
+Release 1.0 is not declared. The RTL is frozen at two column decoders: the die is 373.14 x 186.57 um, which 46%
+starting utilization of the scan netlist and the 2:1 outline give (run 004). The current databases were built at
+commit a8d3c84 (scripts as at a9e49de): the base in runs 018 and 019, the revisions in run 020.
 
-| level | content | last database | sign-off | what stands open |
+| level | content | database | sign-off | what stands open |
 |---|---|---|---|---|
-| `fec_slice` | base | run 014's repair ECO on run 012's routed database | run 015: SIGNOFF FAIL | hold at FF, one endpoint at -0.3 ps; clock skew over the own 60 ps limit |
-| `fec_slice_eco1` | base with ECO 1 (no flip when more than 8 columns fail) | run 016, on run 014's database | first run: SIGNOFF FAIL on `mutants` and `record`, both fixed since; the second run did not end | a whole sign-off run |
-| `fec_slice_eco2` | base with ECO 1 and ECO 2 (sticky failed-frame flag), handed over with the base | run 017, on run 016's database | SIGNOFF FAIL on `lvs`: one short of two untouched nets over a new flop | routing again with the route stage's fix, then a whole sign-off run |
+| `fec_slice` | base | run 019: run 018's routed database after both repair passes | **SIGNOFF PASS** (run 021, commit 16a83cb, from the project's folder); run 020 (clean checkout) had failed on a stale pending row alone | clock skew over the own 60 ps limit |
+| `fec_slice_eco1` | base with ECO 1 (no flip when more than 8 columns fail) | run 020, on run 019's database | run 020: 27 groups passed, then the routing check was killed for lack of memory; run 021: running | run 021's verdict |
+| `fec_slice_eco2` | base with ECO 1 and ECO 2 (sticky failed-frame flag), handed over with the base | run 020, on run 020's ECO 1 database | run 021: running | run 021's verdict |
 
-Figures of runs 015 to 017 come from runs at commit abea6c4, on run 014's database (made at commit 68d87c2). The fix
-of ECO 2's short (commit 470c272) changes the incremental route stage that the base's repair ECO and both revisions
-use, so their databases above are not what the current scripts build: the levels must be built again (`make
-implement`, then `make fec_slice_eco1 fec_slice_eco2`) and signed off (`make signoff`, which signs off the base and
-then both revisions). That has not been done at this commit. The base's repair ECO now also runs in two passes: the
-second reads sign-off's extraction of the first pass's database and repairs again with the clock tree left as it is,
-as each revision's repair does, which mended the base's one hold miss in ECO 1 (run 016). Run 018 built the base again
-from synthesis at commit a9e49de, through fill, extraction and the GDS: every figure up to there, the router's
-violation count per iteration included, came out as in run 012, and the repair passes have not run yet.
+Runs 015 to 017 (commit abea6c4, on run 014's database) are superseded: run 019's base is run 014's again figure for
+figure after the first repair pass, and its second pass mended the one FF hold miss (+3.5 ps in the flow's timer,
+confirmed by sign-off in run 020). ECO 2's route now releases the held nets that ran over its new flop, among them
+the two nets of run 017's LVS short; no violation was left after four rounds (run 020).
 
-Closed: the first pass's DRC at the grid's via stacks, slew and clock-pin slew (cleared by the repair ECO and
-confirmed by sign-off in run 015), the repair ECO that keeps every untouched net's wiring, both ECOs' RTL, model and
-bench changes with their patched copies passing their benches and mutant checks (30 of 30 on each), the revision
-flows that copy the changed cones into the routed database, and the hand-off views of the base and ECO 2, built and
-checked on runs 014 and 017 (`doc/integration.rst`).
+Closed: the first pass's DRC at the grid's via stacks, slew and clock-pin slew, the base's hold at every corner
+(sign-off of run 020), the repair ECO that keeps every untouched net's wiring, both ECOs' RTL, model and bench
+changes with their patched copies passing their benches and mutant checks (30 of 30 on each), the revision flows
+that copy the changed cones into the routed database, and the hand-off views of the base, built from a clean
+checkout with `make check-views` on run 019's database (2,350 s, every arc within 0.001 ps of flat timing).
 
-Open, each in `signoff/pending` with its figure and cause: hold at FF on one base endpoint (-0.3 ps, three
-attempts), the own clock skew limit (84.5 ps at SS in run 015, five attempts), and ECO 2's LVS short. `make signoff`
-has not been run from a clean checkout, and the views have not been built from one.
+Open: the own clock skew limit (84.5 ps at SS in run 020, five attempts, in `signoff/pending`), so
+`scripts/signoff.sh` and `make signoff` fail on `clock_report` at every level even with SIGNOFF PASS; the views
+of ECO 2 on its new database; and a whole `make signoff` from a clean checkout that ends (run 020 was stopped).
 
 ### Closure of the first pass
 
