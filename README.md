@@ -41,39 +41,40 @@ of ECO 2 on its new database; and a whole `make signoff` from a clean checkout t
 
 ### Closure of the first pass
 
-| miss of run 008 | fix | after run 014's repair ECO, sign-off of run 015 |
+| miss of run 008 | fix | after run 019's repair ECO, sign-off of run 021 |
 |---|---|---|
 | 319 DRC markers at the grid's M5-to-M8 stacks | M7 straps and one connection per layer pair (`flow/pdn.tcl`) | DRC clean |
-| hold at FF: 142 endpoints, worst -16.7 ps, 17 ps worse after extraction | free clock groups aimed 15 ps late, hold repaired with an 8 ps margin at global route, then the repair ECO on sign-off's parasitics | 1 endpoint at FF, -0.3 ps |
+| hold at FF: 142 endpoints, worst -16.7 ps, 17 ps worse after extraction | free clock groups aimed 15 ps late, hold repaired with an 8 ps margin at global route, then the repair ECO on sign-off's parasitics, in two passes | none: +5.1 / +5.8 / +3.5 ps at SS / TT / FF |
 | slew on 98 pins at SS | `repair_design` on global-route parasitics, again in the repair ECO | none |
 | clock-pin slew at TT on 5 leaves, worst 138.5 ps | far clock pins get a leaf buffer of their own in the repair ECO | none over 60 ps (44.4 ps in the flow's timer) |
 | clock skew 118.4 ps at SS after extraction | balance offset for free groups, leaf resizing in the repair ECO | 84.5 ps at SS, 63.1 ps at FF (own limit 60 ps) |
-| hold fix that rerouted the whole design | repair ECO that holds every untouched net as special wiring | 206 nets routed, 79,409 held, no cell moved |
+| hold fix that rerouted the whole design | repair ECO that holds every untouched net as special wiring | 214 nets routed in two passes (206 and 8), 89 cells added, none moved |
 
 ### Targets
 
-Base figures come from the whole sign-off of run 015 (`runs/015_signoff.rst`) unless another run is named. The
-revisions' figures are the flow's own timer after their repair ECO (runs 016 and 017), not sign-off's.
+Base figures come from the whole sign-off of run 021 (`runs/021_signoff.rst`, commit 16a83cb, on the database that
+commit a8d3c84 built in runs 018 and 019) unless another run is named. The revisions' timing figures are the flow's
+own timer after their repair ECO (run 020); their sign-off verdicts are in the status table above.
 
-| target | specification | `fec_slice` (run 015 sign-off) | `fec_slice_eco1` (run 016) | `fec_slice_eco2` (run 017) |
+| target | specification | `fec_slice` (run 021 sign-off) | `fec_slice_eco1` (run 020) | `fec_slice_eco2` (run 020) |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | 941 ps, 5% OCV | +17.9 / +274.0 / +361.0 ps, TNS 0 | +17.7 ps at SS; sign-off's slack group passed | +17.7 ps at SS |
-| setup, shift, SS / TT / FF | scan clock | +6,622.8 / +6,693.4 / +6,732.9 ps | passed in sign-off | n/a |
-| hold, SS / TT / FF | no violation | +5.1 / +5.8 / -0.3 ps (1 of 37,658 endpoints at FF, TNS -0.3 ps) | +5.1 / +5.8 / +3.5 ps; sign-off's slack group passed | +5.1 / +5.8 / +3.6 ps |
+| setup, func, SS / TT / FF | 941 ps, 5% OCV | +17.9 / +274.0 / +361.0 ps, TNS 0 | +17.7 / +258.0 / +361.2 ps | +17.7 / +258.0 / +361.2 ps |
+| setup, shift, SS / TT / FF | scan clock | +6,622.8 / +6,693.4 / +6,732.9 ps | judged by sign-off | judged by sign-off |
+| hold, SS / TT / FF | no violation | +5.1 / +5.8 / +3.5 ps, both modes, TNS 0 | +5.1 / +5.8 / +3.6 ps | +5.1 / +5.8 / +3.6 ps |
 | slew, capacitance, fanout | Liberty limits, slew 320 ps | no violation | no violation | no violation |
 | clock-pin slew | 60 ps at TT | passes | 44.1 ps | 44.1 ps |
 | clock skew (own limit) | 60 ps | 84.5 ps at SS, 63.1 ps at FF (`make clock-report`) | tree frozen | tree frozen |
-| cells | about 52,000 (estimate) | 64,013 synthesized, 77,564 logic cells routed | 6 added, 2 removed, 0 moved; repair 3 added (limits 150 added, 500 moved) | 21 added, 5 removed, 0 moved; repair 1 added |
-| nets rerouted | untouched nets keep their wiring | 206 in the repair ECO | 24, repair 8 | 75, repair 3 |
-| cell area | | 12,860 um2 | 12,861 um2 | not read |
+| cells | about 52,000 (estimate) | 64,013 synthesized, 77,564 logic cells routed before the repair, 89 added by it | 6 added, 2 removed, 0 moved; repair none (limits 150 added, 500 moved) | 21 added, 5 removed, 0 moved; repair 1 added |
+| nets rerouted | untouched nets keep their wiring | 214 in the repair ECO (206 and 8) | 24, repair 1 | 77, repair 3 |
+| cell area | | 12,861 um2 | see sign-off | see sign-off |
 | outline | 2:1 at 46% starting utilization | 373.14 x 186.57 um (69,617 um2), 46.02% of the scan netlist (run 004) | same outline and pins (frozen) | same outline and pins (frozen) |
 | keep-out, pin sides, layers, SLVT share | 24 x 24 um keep-out; signals M1 to M7; at most 35% SLVT | `make check-floorplan` passes, 2.6% SLVT of 77,564 logic cells | passes | passes |
-| routing | no violation, no overflow | passes, 682,240 um of wire | passes | routed with no router violation; LVS short (above) |
-| DRC, LVS | clean | DRC clean (145 of 722 windows, as the deck samples), LVS passes | DRC and LVS pass | LVS fails, one short |
-| power | from the workload run | 143.89 mW at TT, 4 mW per SRAM (estimate: typical-only SRAM view) | not read | not read |
-| IR drop | 3% per rail | 8.32 mV on VDD (1.19%), 7.16 mV on VSS (1.02%) | passed in sign-off | not read |
-| scan | 16 chains, none mixing clocks | flush passes (17 checks), 17,733 flops | flush passes | flush passes, chain 15 at 215 flops |
-| reset | four-state check | passes (12 checks) | passes | passes |
+| routing | no violation, no overflow | passes, 682,241 um of wire | no violation left by the route stage | no violation left by the route stage's check after 4 rounds |
+| DRC, LVS | clean | DRC clean (145 of 722 windows, as the deck samples), LVS passes | DRC and LVS passed (run 020) | see sign-off |
+| power | from the workload run | 143.89 mW at TT, 4 mW per SRAM (estimate: typical-only SRAM view) | passed in sign-off (run 020) | see sign-off |
+| IR drop | 3% per rail | 8.32 mV on VDD (1.19%), 7.16 mV on VSS (1.02%) | passed in sign-off (run 020) | see sign-off |
+| scan | 16 chains, none mixing clocks | flush passes, 17,733 flops | flush passes (run 020) | see sign-off |
+| reset | four-state check | passes (12 checks) | passes (run 020) | see sign-off |
 | throughput | one frame per 1,536 cycles | 1,536 cycles, 45.3 Gb/s coded (bench `workload`) | bench passes on its copy | bench passes on its copy |
 | coverage, mutants | 90% lines and branches; mutants caught | pass | 30 of 30 after the bench fix (was 25 of 30) | 30 of 30 |
 
