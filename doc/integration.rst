@@ -200,25 +200,27 @@ SS model written from ``fec_slice_func.sdc``, with port drivers    1,623 arcs fa
 Check results
 -------------
 
-The views of both delivered levels were built with ``make views`` and ``make views LEVEL=fec_slice_eco2`` from the
-repaired databases of runs 014 and 017, with extracted parasitics, and ``make check-views`` passed on each. Neither
-level is signed off yet (see the README), so these are the views of the current databases, not of a release. For
-both levels, the LEF abstract matched all 563 pins and 595 pin shapes, with obstructions on 13 layers and the
-keep-out open on M1 to M4 and the four Vt implant layers. At each corner 1,632 arcs (512 setup, 508 hold, 604
-clock-to-output, 8 clock tree paths) agreed with flat timing within 0.001 ps, and no port path started or ended at an
-SRAM.
+The views of both delivered levels were built and checked by ``make check-views`` in a clean checkout of commit
+a8d3c84, with ``build/`` linked to the build folder that holds the levels' databases: the base on run 019's repaired
+database, signed off in run 021 (2,350 s for views and check), and ``fec_slice_eco2`` with ``LEVEL=fec_slice_eco2
+VIEWS_SOURCE_TARGET=`` on the database that run 020 built in the same checkout (2,241 s); the empty target takes that
+database as built instead of running the revision's stages again. Both used extracted parasitics. For both levels,
+the LEF abstract matched all 563 pins and 595 pin shapes, with obstructions on 13 layers and the keep-out open on M1
+to M4 and the four Vt implant layers. At each corner 1,632 arcs (512 setup, 508 hold, 604 clock-to-output, 8 clock
+tree paths) agreed with flat timing within 0.002 ps, and no port path started or ended at an SRAM. The views of runs
+014 and 017, before the base's second repair pass and ECO 2's new route, gave the same figures.
 
 ==========================================  ==================  ==================  ==================
 figure, both levels                         SS                  TT                  FF
 ==========================================  ==================  ==================  ==================
-largest difference, model against flat      0.001 ps            0.001 ps            0.001 ps
+largest difference, model against flat      0.001 ps            0.002 ps            0.001 ps
 at 3 fF, ``scan_out``, largest              -6.9 ps             -7.2 ps             -7.3 ps
 ``scan_out`` bits beyond 2.0 ps at 3 fF     8                   7                   8
 earliest clock-to-output, sooner by         19.6 ps             13.4 ps             9.8 ps
 ==========================================  ==================  ==================  ==================
 
-The figures of the two levels agree to the tenth of a picosecond. At 3 fF the functional outputs stayed within the
-2.0 ps tolerance. Each level's views took about 10 minutes and its check about 30, most of it the flat timing of each corner.
+The figures of the two levels agree within 0.001 ps on these rows, and the table gives the larger. At 3 fF the functional outputs
+stayed within the 2.0 ps tolerance. Most of each level's time went to the flat timing of each corner.
 
 A trial on run 012's routed and finished database before its repair ECO (``make check-views VIEWS_STEM=final
 VIEWS_SOURCE_TARGET=``) gave the same figures.

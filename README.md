@@ -33,11 +33,11 @@ Closed: the first pass's DRC at the grid's via stacks, slew and clock-pin slew, 
 (sign-off of run 020), the repair ECO that keeps every untouched net's wiring, both ECOs' RTL, model and bench
 changes with their patched copies passing their benches and mutant checks (30 of 30 on each), the revision flows
 that copy the changed cones into the routed database, and the hand-off views of the base, built from a clean
-checkout with `make check-views` on run 019's database (2,350 s, every arc within 0.001 ps of flat timing).
+checkout with `make check-views` on run 019's database (2,350 s, every arc within 0.001 ps of flat timing), and
+those of ECO 2 on run 020's database in the same checkout (2,241 s, within 0.002 ps).
 
 Open: the own clock skew limit (84.5 ps at SS in run 020, five attempts, in `signoff/pending`), so
-`scripts/signoff.sh` and `make signoff` fail on `clock_report` at every level even with SIGNOFF PASS; the views
-of ECO 2 on its new database; and a whole `make signoff` from a clean checkout that ends (run 020 was stopped).
+`scripts/signoff.sh` and `make signoff` fail on `clock_report` at every level even with SIGNOFF PASS; and a whole `make signoff` from a clean checkout that ends (run 020 was stopped).
 
 ### Closure of the first pass
 
