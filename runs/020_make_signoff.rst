@@ -4,8 +4,8 @@ Run 020: ``make signoff`` from a clean checkout
 Run 020 ran ``make signoff`` in a fresh clone of commit a8d3c84, outside the project's folder, with an empty HOME and
 ``build/`` linked to the build folder of runs 018 and 019. The stage runner compares content, not dates, so every
 stage of the base up to the repair ECO's second pass was up to date and the target went on to the sign-offs and the
-revisions, two jobs at once. It started at 19:32 and was stopped by hand at ECO 2's sign-off (below), so it has no
-whole wall time and no verdict of its own. The clone had no locked limits beside it, so sign-off's ``lock`` group
+revisions, two jobs at once. It started at 19:32 and was stopped by hand at ECO 2's sign-off (below) at 22:15,
+after 2 h 43 min, so it has no whole wall time and no verdict of its own. The clone had no locked limits beside it, so sign-off's ``lock`` group
 was not applicable in every run of it.
 
 Jobs
@@ -30,7 +30,7 @@ ECO 2: edit                        61 s         21 cells added, 5 removed, 0 mov
 ECO 2: route                       2,392 s      77 nets routed in four rounds, no violation left (below)
 ECO 2: finish                      313 s
 ECO 2: sign-off extraction         1,064 s
-ECO 2: repair ECO                  see run 021
+ECO 2: repair ECO                  863 s        1 hold buffer added, 0 moved; 3 nets routed, 79,636 held
 ECO 2 sign-off                     stopped      stopped as it began, see below
 =================================  ===========  ====================================================================
 
