@@ -117,28 +117,30 @@ clock-report:
 implement: eco-repair
 
 # Full sign-off of the three levels: the signoff command in every group and the
-# project's own checks on each. Two jobs run at once: the base's sign-off beside
-# ECO 1's flow, then ECO 1's sign-off beside ECO 2's flow, since each sign-off
-# takes 11 to 12 GB and ECO 2 starts from ECO 1's database. ECO 2 comes first
-# in the list because its chain is the longest. Each level is judged even when
-# another fails (-k), and the target fails if any does.
+# project's own checks on each. A level's flow runs beside another level's
+# sign-off, but only one sign-off runs at a time (SIGNOFF_LOCK): two revision
+# sign-offs together took 34 GB and more, and the kernel killed one of them
+# twice (runs 020 and 021). ECO 2 comes first in the list because its chain is
+# the longest. Each level is judged even when another fails (-k), and the
+# target fails if any does.
+SIGNOFF_LOCK := build/signoff.lock
 signoff:
-	$(MAKE) -j2 -k signoff-levels
+	$(MAKE) -j3 -k signoff-levels
 
 signoff-levels: signoff-eco2 signoff-base signoff-eco1
 
 signoff-base: implement
-	bash scripts/signoff.sh
+	flock $(SIGNOFF_LOCK) bash scripts/signoff.sh
 
 signoff-eco1: $(DESIGN_NAME)_eco1 eco1-src
-	bash scripts/signoff.sh eco1
+	flock $(SIGNOFF_LOCK) bash scripts/signoff.sh eco1
 
 signoff-eco2: $(DESIGN_NAME)_eco2 eco2-src
-	bash scripts/signoff.sh eco2
+	flock $(SIGNOFF_LOCK) bash scripts/signoff.sh eco2
 
 # Both ECO revisions, each built through its repair and signed off like the base
 signoff-revisions:
-	$(MAKE) -j2 -k signoff-eco1 signoff-eco2
+	$(MAKE) -j2 -k signoff-eco1 signoff-eco2  # one sign-off at a time, through SIGNOFF_LOCK
 
 # Floorplan and scan targets
 # CHECK_DB names another placed database to judge.

@@ -2,7 +2,7 @@ Run 021: sign-off of the three levels from the project's folder
 ================================================================
 
 Run 021 ran ``bash scripts/signoff.sh`` for the base at commit 16a83cb and ``bash scripts/signoff.sh eco2`` and
-``eco1`` at commit 3c74a11, from the project's folder (with the locked limits beside it), on the databases of runs
+``eco1`` at commit 3c74a11 (copies of the revisions made at that commit), from the project's folder (with the locked limits beside it), on the databases of runs
 019 and 020. The two commits differ from a8d3c84, which built the databases, only in ``signoff/pending``, where the
 rows that run 020 found stale were removed.
 
@@ -38,7 +38,34 @@ clock report   fail    dsp_clk 397.2 to 481.8 ps at SS (84.5 ps of skew), 236.8 
 
 So the base is signed off; ``scripts/signoff.sh`` fails on the own clock skew limit alone, which stays pending.
 
-ECO 1 and ECO 2
----------------
+ECO 2
+-----
 
-Their sign-offs were running when this record was written.
+``bash scripts/signoff.sh eco2`` took 5,368 s, of which the command 4,837 s, beside ECO 1's sign-off::
+
+    SIGNOFF FAIL fec_slice_eco2 (not signed off): 27 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+    fail port_buffers: 5 ports meet logic with no buffer or pad between: ring_in_hop[0], ring_in_hop[1], ring_in_hop[2], ring_in_hop[3], ring_in_hop[4]
+
+LVS, DRC, routing, ``frozen`` and ``goals`` passed: the short of run 017 is gone. The failing check is new to this
+record. In ECO 2's database each ``ring_in_hop`` port net reaches the base's input buffer (``input268`` and the
+others, or the hold cell ``hold16016`` on bit 0) and also pin A to E of ``eco2_cell_4``, an OR5 that ECO 2's edit
+copied from the changed cone of ``u_ring_node.ring_out_data[4]``. The edit maps a cone input that is a port to the
+port's own net (``database_net`` in ``flow/eco_revision.tcl``) instead of the net behind the port's input buffer.
+Run 017's record names only its LVS failure, so whether this check was met there is not known. The edit must take
+the buffered net, and ECO 2 must be built and signed off again; this has not been done.
+
+Worst slack per mode and corner, in ps: func setup +17.7 / +258.0 / +360.5 and hold +5.1 / +5.8 / +3.6 at SS / TT /
+FF; shift setup +6,623.1 / +6,693.7 / +6,733.1, hold as func. Figures line: 63,935 synthesized cells, cell area
+12,864 um2, 682,760 um of wire, 143.89 mW (estimate), 75,946 timed endpoints; IR drop 8.32 mV on VDD and 7.16 mV on
+VSS. Own checks: lock, scan flush, reset and floorplan pass; the clock report fails on the skew of the frozen tree
+(84.5 ps at SS), as for the base.
+
+ECO 1
+-----
+
+``bash scripts/signoff.sh eco1`` ran beside ECO 2's sign-off. Its command was killed by the kernel for lack of
+memory at 3,166 s, in the routing check, as in run 020: its process held 20 GB beside ECO 2's 14 GB. Every group
+that ended passed (size to sdc, 24 groups, with slack, lvs, equiv, frozen and electrical), and its own checks gave
+lock, scan flush, reset and floorplan passing and the clock report failing on skew. ECO 1 has no verdict. ``make
+signoff`` now lets only one sign-off run at a time (``flock`` on ``build/signoff.lock``), with the flows beside it;
+that has not been run yet.

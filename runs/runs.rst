@@ -28,7 +28,7 @@ run  change                              stage          WNS (ps)  TNS (ps)  hold
 018  base again, two-pass repair         finish         +17.9     0         -9.5   0                  n/a  n/a
 019  repair ECO, both passes, on 018     repair ECO     +17.9     0         +3.5   n/a                n/a  n/a
 020  make signoff, clean checkout        sign-off       +17.9     0         +3.5   n/a                0    12,861
-021  sign-off from the project's folder  sign-off       +17.9     0         +3.5   n/a                0    12,861
+021  sign-off of all three levels        sign-off       +17.9     0         +3.5   n/a                0    12,861
 ===  ==================================  =============  ========  ========  =====  =================  ===  =============
 
 Records of the runs that decided something: :doc:`001_first_synthesis`, :doc:`002_power_grid`,

@@ -21,8 +21,8 @@ commit a8d3c84 (scripts as at a9e49de): the base in runs 018 and 019, the revisi
 | level | content | database | sign-off | what stands open |
 |---|---|---|---|---|
 | `fec_slice` | base | run 019: run 018's routed database after both repair passes | **SIGNOFF PASS** (run 021, commit 16a83cb, from the project's folder); run 020 (clean checkout) had failed on a stale pending row alone | clock skew over the own 60 ps limit |
-| `fec_slice_eco1` | base with ECO 1 (no flip when more than 8 columns fail) | run 020, on run 019's database | run 020: 27 groups passed, then the routing check was killed for lack of memory; run 021: running | run 021's verdict |
-| `fec_slice_eco2` | base with ECO 1 and ECO 2 (sticky failed-frame flag), handed over with the base | run 020, on run 020's ECO 1 database | run 021: running | run 021's verdict |
+| `fec_slice_eco1` | base with ECO 1 (no flip when more than 8 columns fail) | run 020, on run 019's database | no verdict: in runs 020 and 021 the kernel killed the command's routing check for lack of memory, beside another sign-off; every group that ended passed | a whole sign-off run, alone |
+| `fec_slice_eco2` | base with ECO 1 and ECO 2 (sticky failed-frame flag), handed over with the base | run 020, on run 020's ECO 1 database | run 021: SIGNOFF FAIL on `electrical` alone: five `ring_in_hop` ports reach a new ECO gate with no buffer between (LVS, DRC and routing pass) | the edit must join port inputs behind the input buffers; then ECO 2 built and signed off again |
 
 Runs 015 to 017 (commit abea6c4, on run 014's database) are superseded: run 019's base is run 014's again figure for
 figure after the first repair pass, and its second pass mended the one FF hold miss (+3.5 ps in the flow's timer,
@@ -36,7 +36,7 @@ that copy the changed cones into the routed database, and the hand-off views of 
 checkout with `make check-views` on run 019's database (2,350 s, every arc within 0.001 ps of flat timing), and
 those of ECO 2 on run 020's database in the same checkout (2,241 s, within 0.002 ps).
 
-Open: the own clock skew limit (84.5 ps at SS in run 020, five attempts, in `signoff/pending`), so
+Open: ECO 1's verdict (above), ECO 2's port buffering (above and in `signoff/pending`), the own clock skew limit (84.5 ps at SS in run 020, five attempts, in `signoff/pending`), so
 `scripts/signoff.sh` and `make signoff` fail on `clock_report` at every level even with SIGNOFF PASS; and a whole `make signoff` from a clean checkout that ends (run 020 was stopped).
 
 ### Closure of the first pass
@@ -56,25 +56,25 @@ Base figures come from the whole sign-off of run 021 (`runs/021_signoff.rst`, co
 commit a8d3c84 built in runs 018 and 019) unless another run is named. The revisions' timing figures are the flow's
 own timer after their repair ECO (run 020); their sign-off verdicts are in the status table above.
 
-| target | specification | `fec_slice` (run 021 sign-off) | `fec_slice_eco1` (run 020) | `fec_slice_eco2` (run 020) |
+| target | specification | `fec_slice` (run 021 sign-off) | `fec_slice_eco1` (run 020, flow's timer) | `fec_slice_eco2` (run 021 sign-off) |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | 941 ps, 5% OCV | +17.9 / +274.0 / +361.0 ps, TNS 0 | +17.7 / +258.0 / +361.2 ps | +17.7 / +258.0 / +361.2 ps |
-| setup, shift, SS / TT / FF | scan clock | +6,622.8 / +6,693.4 / +6,732.9 ps | judged by sign-off | judged by sign-off |
-| hold, SS / TT / FF | no violation | +5.1 / +5.8 / +3.5 ps, both modes, TNS 0 | +5.1 / +5.8 / +3.6 ps | +5.1 / +5.8 / +3.6 ps |
-| slew, capacitance, fanout | Liberty limits, slew 320 ps | no violation | no violation | no violation |
+| setup, func, SS / TT / FF | 941 ps, 5% OCV | +17.9 / +274.0 / +361.0 ps, TNS 0 | +17.7 / +258.0 / +361.2 ps | +17.7 / +258.0 / +360.5 ps, TNS 0 |
+| setup, shift, SS / TT / FF | scan clock | +6,622.8 / +6,693.4 / +6,732.9 ps | not signed off | +6,623.1 / +6,693.7 / +6,733.1 ps |
+| hold, SS / TT / FF | no violation | +5.1 / +5.8 / +3.5 ps, both modes, TNS 0 | +5.1 / +5.8 / +3.6 ps | +5.1 / +5.8 / +3.6 ps, both modes |
+| slew, capacitance, fanout | Liberty limits, slew 320 ps | no violation | no violation | no violation; `electrical` fails on unbuffered ports (above) |
 | clock-pin slew | 60 ps at TT | passes | 44.1 ps | 44.1 ps |
 | clock skew (own limit) | 60 ps | 84.5 ps at SS, 63.1 ps at FF (`make clock-report`) | tree frozen | tree frozen |
 | cells | about 52,000 (estimate) | 64,013 synthesized, 77,564 logic cells routed before the repair, 89 added by it | 6 added, 2 removed, 0 moved; repair none (limits 150 added, 500 moved) | 21 added, 5 removed, 0 moved; repair 1 added |
 | nets rerouted | untouched nets keep their wiring | 214 in the repair ECO (206 and 8) | 24, repair 1 | 77, repair 3 |
-| cell area | | 12,861 um2 | see sign-off | see sign-off |
+| cell area | | 12,861 um2 | not read | 12,864 um2 |
 | outline | 2:1 at 46% starting utilization | 373.14 x 186.57 um (69,617 um2), 46.02% of the scan netlist (run 004) | same outline and pins (frozen) | same outline and pins (frozen) |
 | keep-out, pin sides, layers, SLVT share | 24 x 24 um keep-out; signals M1 to M7; at most 35% SLVT | `make check-floorplan` passes, 2.6% SLVT of 77,564 logic cells | passes | passes |
 | routing | no violation, no overflow | passes, 682,241 um of wire | no violation left by the route stage | no violation left by the route stage's check after 4 rounds |
-| DRC, LVS | clean | DRC clean (145 of 722 windows, as the deck samples), LVS passes | DRC and LVS passed (run 020) | see sign-off |
-| power | from the workload run | 143.89 mW at TT, 4 mW per SRAM (estimate: typical-only SRAM view) | passed in sign-off (run 020) | see sign-off |
-| IR drop | 3% per rail | 8.32 mV on VDD (1.19%), 7.16 mV on VSS (1.02%) | passed in sign-off (run 020) | see sign-off |
-| scan | 16 chains, none mixing clocks | flush passes, 17,733 flops | flush passes (run 020) | see sign-off |
-| reset | four-state check | passes (12 checks) | passes (run 020) | see sign-off |
+| DRC, LVS | clean | DRC clean (145 of 722 windows, as the deck samples), LVS passes | DRC and LVS passed (run 020) | DRC clean (145 of 722 windows), LVS passes |
+| power | from the workload run | 143.89 mW at TT, 4 mW per SRAM (estimate: typical-only SRAM view) | passed in sign-off (run 020) | 143.89 mW (estimate) |
+| IR drop | 3% per rail | 8.32 mV on VDD (1.19%), 7.16 mV on VSS (1.02%) | passed in sign-off (run 020) | 8.32 mV on VDD, 7.16 mV on VSS |
+| scan | 16 chains, none mixing clocks | flush passes, 17,733 flops | flush passes (runs 020, 021) | flush passes |
+| reset | four-state check | passes (12 checks) | passes (runs 020, 021) | passes |
 | throughput | one frame per 1,536 cycles | 1,536 cycles, 45.3 Gb/s coded (bench `workload`) | bench passes on its copy | bench passes on its copy |
 | coverage, mutants | 90% lines and branches; mutants caught | pass | 30 of 30 after the bench fix (was 25 of 30) | 30 of 30 |
 
@@ -105,7 +105,7 @@ and is required: only its SIGNOFF PASS counts as signed off.
     make ci          # the test command: model, unit tests, bench, coverage and mutants, flow through placement, checks
     make flow        # synthesis, floorplan, power grid, scan, placement into build/fec_slice
     make implement   # clock tree, routing, fill, GDS, and the repair ECO on sign-off's parasitics
-    make signoff     # all three levels from a clean checkout to GDS, the signoff command and the own checks (two jobs at once)
+    make signoff     # all three levels from a clean checkout to GDS, the signoff command and the own checks (one sign-off at a time, flows beside)
     make eco1-bench eco2-bench          # the ECO revisions' benches on their patched copies
     make fec_slice_eco1 fec_slice_eco2  # the revisions on the routed database, each through its repair
     make signoff-revisions              # both revisions, the signoff command and the own checks
