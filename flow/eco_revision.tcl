@@ -252,6 +252,35 @@ proc cell_function {master_name} {
   return $function
 }
 
+# Take a port's input behind its buffers
+# The base buffers every input port, and hold repair may put delay cells
+# there too; sign-off wants no logic on a port's own net. A cone input that
+# is a port is therefore taken from the end of the chain of single buffers
+# and delay cells that the port drives, where the base's own logic reads it.
+proc buffered_port_net {net} {
+  while {1} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1} {
+      return $net
+    }
+    set inst [[lindex $sinks 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[cell_kind $master] ne "logic" || ![regexp {^(BUF|HB[1-4])$} [cell_function $master]]} {
+      return $net
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      return $net
+    }
+    set net $output
+  }
+}
+
 # Find a cell of the database that computes a net of the revision
 # A cell of the same function whose inputs carry the same signals, directly
 # or through buffers, serves as it is, so that logic the base already has,
@@ -316,7 +345,7 @@ proc database_net {net} {
   }
   lassign [dict get $::revision_drivers $net] kind name pin
   if {$kind eq "port"} {
-    set result [[$::block findBTerm $name] getNet]
+    set result [buffered_port_net [[$::block findBTerm $name] getNet]]
     dict set ::boundary_nets [$result getName] 1
     dict set ::net_map $net $result
     return $result

@@ -51,8 +51,14 @@ record. In ECO 2's database each ``ring_in_hop`` port net reaches the base's inp
 others, or the hold cell ``hold16016`` on bit 0) and also pin A to E of ``eco2_cell_4``, an OR5 that ECO 2's edit
 copied from the changed cone of ``u_ring_node.ring_out_data[4]``. The edit maps a cone input that is a port to the
 port's own net (``database_net`` in ``flow/eco_revision.tcl``) instead of the net behind the port's input buffer.
-Run 017's record names only its LVS failure, so whether this check was met there is not known. The edit must take
-the buffered net, and ECO 2 must be built and signed off again; this has not been done.
+Run 017's record names only its LVS failure, so whether this check was met there is not known.
+
+The edit now takes a port input from the end of the chain of single buffers and delay cells that the port drives
+(``buffered_port_net``). ECO 2's edit stage alone, run with that change into a scratch folder on ECO 1's database of
+run 020 (61 s), left each ``ring_in_hop`` port driving only its input buffer or hold cell, and ``eco2_cell_4`` read
+the buffered nets ``net266`` to ``net270``. It added 21 cells as before and removed 4 dead cells instead of 5. The
+change alters the edit stage of both revisions, so ECO 1 and ECO 2 must be built and signed off again; neither has
+been done.
 
 Worst slack per mode and corner, in ps: func setup +17.7 / +258.0 / +360.5 and hold +5.1 / +5.8 / +3.6 at SS / TT /
 FF; shift setup +6,623.1 / +6,693.7 / +6,733.1, hold as func. Figures line: 63,935 synthesized cells, cell area
