@@ -22,7 +22,7 @@ commit a8d3c84 (scripts as at a9e49de): the base in runs 018 and 019, the revisi
 |---|---|---|---|---|
 | `fec_slice` | base | run 019: run 018's routed database after both repair passes | **SIGNOFF PASS** (run 021, commit 16a83cb, from the project's folder); run 020 (clean checkout) had failed on a stale pending row alone | clock skew over the own 60 ps limit |
 | `fec_slice_eco1` | base with ECO 1 (no flip when more than 8 columns fail) | run 020, on run 019's database | no verdict: in runs 020 and 021 the kernel killed the command's routing check for lack of memory, beside another sign-off; every group that ended passed | a whole sign-off run, alone |
-| `fec_slice_eco2` | base with ECO 1 and ECO 2 (sticky failed-frame flag), handed over with the base | run 020, on run 020's ECO 1 database | run 021: SIGNOFF FAIL on `electrical` alone: five `ring_in_hop` ports reach a new ECO gate with no buffer between (LVS, DRC and routing pass) | the edit now joins port inputs behind the input buffers (seen in the edit stage alone); both revisions to be built and signed off again with it |
+| `fec_slice_eco2` | base with ECO 1 and ECO 2 (sticky failed-frame flag), handed over with the base | run 020, on run 020's ECO 1 database | run 021: SIGNOFF FAIL on `electrical` alone: five `ring_in_hop` ports reach a new ECO gate with no buffer between (LVS, DRC and routing pass) | the edit now joins port inputs behind the input buffers (seen in the edit stage alone); ECO 2 to be built and signed off again with it (ECO 1's edit gives the same database) |
 
 Runs 015 to 017 (commit abea6c4, on run 014's database) are superseded: run 019's base is run 014's again figure for
 figure after the first repair pass, and its second pass mended the one FF hold miss (+3.5 ps in the flow's timer,
