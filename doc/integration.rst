@@ -200,15 +200,16 @@ SS model written from ``fec_slice_func.sdc``, with port drivers    1,623 arcs fa
 Check results
 -------------
 
-The views of both delivered levels were built and checked by ``make check-views`` in a clean checkout of commit
-a8d3c84, with ``build/`` linked to the build folder that holds the levels' databases: the base on run 019's repaired
-database, signed off in run 021 (2,350 s for views and check), and ``fec_slice_eco2`` with ``LEVEL=fec_slice_eco2
-VIEWS_SOURCE_TARGET=`` on the database that run 020 built in the same checkout (2,241 s); the empty target takes that
-database as built instead of running the revision's stages again. Both used extracted parasitics. For both levels,
-the LEF abstract matched all 563 pins and 595 pin shapes, with obstructions on 13 layers and the keep-out open on M1
-to M4 and the four Vt implant layers. At each corner 1,632 arcs (512 setup, 508 hold, 604 clock-to-output, 8 clock
-tree paths) agreed with flat timing within 0.002 ps, and no port path started or ended at an SRAM. The views of runs
-014 and 017, before the base's second repair pass and ECO 2's new route, gave the same figures.
+The views of both delivered levels were built and checked by ``make check-views`` in clean checkouts, with
+``build/`` linked to the build folder that holds the levels' databases: the base in a checkout of commit a8d3c84 on
+run 019's repaired database, signed off in run 021 (2,350 s for views and check), and ``fec_slice_eco2`` in a
+checkout of commit 9794a40 with ``LEVEL=fec_slice_eco2 VIEWS_SOURCE_TARGET=`` on the database that run 022 built
+(2,124 s); the empty target takes that database as built instead of checking the revision's stages again. Both used
+extracted parasitics. For both levels, the LEF abstract matched all 563 pins and 595 pin shapes, with obstructions on
+13 layers and the keep-out open on M1 to M4 and the four Vt implant layers. At each corner 1,632 arcs (512 setup,
+508 hold, 604 clock-to-output, 8 clock tree paths) agreed with flat timing within 0.002 ps, and no port path started
+or ended at an SRAM. The views of runs 014, 017 and 020, before the base's second repair pass and ECO 2's rebuilds,
+gave the same figures. Each Liberty model was written in a session with only its corner loaded.
 
 ==========================================  ==================  ==================  ==================
 figure, both levels                         SS                  TT                  FF

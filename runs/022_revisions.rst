@@ -75,3 +75,20 @@ floorplan      pass    128 s
 clock report   fail    dsp_clk 397.2 to 481.8 ps at SS (84.5 ps of skew), 236.8 to 299.9 ps at FF (63.1 ps): the
                        frozen tree of the base
 =============  ======  ==========================================================================================
+
+Views of ECO 2
+--------------
+
+``make check-views LEVEL=fec_slice_eco2 VIEWS_SOURCE_TARGET=`` in a clean checkout of commit 9794a40, with
+``build/`` linked to the project's build folder, on ECO 2's repaired database of this run, beside ECO 2's
+sign-off: 2,124 s in all (abstract 43 s, netlist 18 s, SPEF 78 s, Liberty 109 / 75 / 94 s at SS / TT / FF, each in a
+session with only its corner loaded; the rest is the check's flat timing)::
+
+    check_views: LEF: 563 pins with 595 shapes against 563 database pins
+    check_views: SS: clock_to_output         604 arcs, largest difference  +0.001 ps at out_data[214] (rise)
+    check_views: TT: hold                    508 arcs, largest difference  +0.001 ps at dm_hard[5] (rise)
+    check_views: FF: setup                   512 arcs, largest difference  +0.001 ps at ring_in_addr[2] (rise)
+    check_views: views agree with the database and flat timing
+
+No arc at any corner differs from flat timing by more than 0.001 ps; at 3 fF eight ``scan_out`` bits at SS (seven at
+TT, eight at FF) are beyond 2.0 ps, as in runs 014 to 020 (``doc/integration.rst``).
