@@ -76,6 +76,44 @@ clock report   fail    dsp_clk 397.2 to 481.8 ps at SS (84.5 ps of skew), 236.8 
                        frozen tree of the base
 =============  ======  ==========================================================================================
 
+ECO 2
+-----
+
+``bash scripts/signoff.sh eco2`` (through ``make signoff-eco2``, its copy made at commit 9794a40), alone after ECO 1's
+sign-off released the lock, beside the views below; the command took 4,318 s::
+
+    SIGNOFF PASS fec_slice_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``electrical`` passed its 13 items, ``port_buffers`` among them. Worst slack of the sign-off timing reports per mode
+and corner, in ps:
+
+=====  ======  ======  ======  ======  ======  ======
+mode   SS su   SS ho   TT su   TT ho   FF su   FF ho
+=====  ======  ======  ======  ======  ======  ======
+func   +17.7   +5.1    +258.0  +5.8    +360.5  +3.6
+shift  +6623.1 +5.1    +6693.7 +5.8    +6733.1 +3.6
+=====  ======  ======  ======  ======  ======  ======
+
+No endpoint fails, so every total negative slack is 0. Figures line: 63,935 synthesized cells, cell area 12,864 um2,
+die 69,617 um2, 682,756 um of wire, 143.89 mW at TT (an estimate: typical-only SRAM view), 75,946 timed endpoints.
+Static IR drop 8.32 mV on VDD (1.19%) and 7.16 mV on VSS (1.02%). DRC passed on the deck's 145 sampled windows of
+722; LVS, routing, ``equiv`` against the resynthesized netlist with both ECOs, ``frozen`` (the three new flops listed
+under ``except``) and ``goals`` (21 cells added, 0 moved) passed.
+
+=============  ======  ==========================================================================================
+own check      result  figure
+=============  ======  ==========================================================================================
+lock           pass    1 s, from the project's folder
+scan flush     pass    240 s
+reset          pass    4 s, the four-state reset simulation
+floorplan      pass    207 s
+clock report   fail    dsp_clk 397.2 to 481.8 ps at SS (84.5 ps of skew), 236.8 to 299.9 ps at FF (63.1 ps): the
+                       frozen tree of the base; ring_clk 11.1 ps at SS
+=============  ======  ==========================================================================================
+
+So each of the three levels now has SIGNOFF PASS from the command, the base in run 021 and both revisions here, and
+``scripts/signoff.sh`` fails on each only on the own clock skew limit, which stays pending.
+
 Views of ECO 2
 --------------
 

@@ -43,4 +43,4 @@ fec_slice_eco2,power_mw,143.888
 fec_slice_eco2,setup_slack_ns,0.017674
 fec_slice_eco2,synth_cells,63935
 fec_slice_eco2,timed_endpoints,75946
-fec_slice_eco2,wire_length_um,682758
+fec_slice_eco2,wire_length_um,682756

@@ -14,30 +14,33 @@ macro columns are the M6 wires that cross them.
 
 ## Status
 
-Release 1.0 is not declared. The RTL is frozen at two column decoders: the die is 373.14 x 186.57 um, which 46%
-starting utilization of the scan netlist and the 2:1 outline give (run 004). The current databases were built at
-commit a8d3c84 (scripts as at a9e49de): the base in runs 018 and 019, the revisions in run 020.
+**Release 1.0.** Every level has SIGNOFF PASS from the `signoff` command: the base in run 021, both ECO revisions
+in run 022. One own check stays open at every level: the clock skew of `dsp_clk`, 84.5 ps at SS against the
+project's own 60 ps limit (five attempts, listed in `signoff/pending`), so `scripts/signoff.sh` and `make signoff`
+end failing on `clock_report` although the command signs each level off. The RTL is frozen at two column decoders:
+the die is 373.14 x 186.57 um, which 46% starting utilization of the scan netlist and the 2:1 outline give (run
+004). The figures below come from the databases that commit a8d3c84 built for the base (runs 018 and 019) and ECO 1
+(run 020; its edit at b95f266 writes the same database), and commit b95f266 built for ECO 2 (run 022).
 
 | level | content | database | sign-off | what stands open |
 |---|---|---|---|---|
-| `fec_slice` | base | run 019: run 018's routed database after both repair passes | **SIGNOFF PASS** (run 021, commit 16a83cb, from the project's folder); run 020 (clean checkout) had failed on a stale pending row alone | clock skew over the own 60 ps limit |
-| `fec_slice_eco1` | base with ECO 1 (no flip when more than 8 columns fail) | run 020, on run 019's database | no verdict: in runs 020 and 021 the kernel killed the command's routing check for lack of memory, beside another sign-off; every group that ended passed | a whole sign-off run, alone |
-| `fec_slice_eco2` | base with ECO 1 and ECO 2 (sticky failed-frame flag), handed over with the base | run 020, on run 020's ECO 1 database | run 021: SIGNOFF FAIL on `electrical` alone: five `ring_in_hop` ports reach a new ECO gate with no buffer between (LVS, DRC and routing pass) | the edit now joins port inputs behind the input buffers (seen in the edit stage alone); ECO 2 to be built and signed off again with it (ECO 1's edit gives the same database) |
+| `fec_slice` | base | run 019: run 018's routed database after both repair passes | **SIGNOFF PASS** (run 021, commit 16a83cb) | own clock skew limit |
+| `fec_slice_eco1` | base with ECO 1 (no flip when more than 8 columns fail) | run 020, on run 019's database | **SIGNOFF PASS** (run 022, commit b95f266) | own clock skew limit (tree frozen) |
+| `fec_slice_eco2` | base with ECO 1 and ECO 2 (sticky failed-frame flag), handed over with the base | run 022, on run 020's ECO 1 database | **SIGNOFF PASS** (run 022, commit 9794a40) | own clock skew limit (tree frozen) |
 
-Runs 015 to 017 (commit abea6c4, on run 014's database) are superseded: run 019's base is run 014's again figure for
-figure after the first repair pass, and its second pass mended the one FF hold miss (+3.5 ps in the flow's timer,
-confirmed by sign-off in run 020). ECO 2's route now releases the held nets that ran over its new flop, among them
-the two nets of run 017's LVS short; no violation was left after four rounds (run 020).
+Closed: the first pass's DRC at the grid's via stacks, slew and clock-pin slew, hold at every corner, the repair ECO
+that keeps every untouched net's wiring, both ECOs in the base outline and pins (RTL, model and bench changes with
+their patched copies passing their benches and mutant checks, revision flows that copy the changed cones into the
+routed database, each signed off), and the hand-off views of the base (run 019's database) and of ECO 2 (run 022's),
+each built and checked by `make check-views` in a clean checkout: 563 pins and 595 shapes match, every arc within
+0.002 ps of flat timing.
 
-Closed: the first pass's DRC at the grid's via stacks, slew and clock-pin slew, the base's hold at every corner
-(sign-off of run 020), the repair ECO that keeps every untouched net's wiring, both ECOs' RTL, model and bench
-changes with their patched copies passing their benches and mutant checks (30 of 30 on each), the revision flows
-that copy the changed cones into the routed database, and the hand-off views of the base, built from a clean
-checkout with `make check-views` on run 019's database (2,350 s, every arc within 0.001 ps of flat timing), and
-those of ECO 2 on run 020's database in the same checkout (2,241 s, within 0.002 ps).
-
-Open: ECO 1's verdict (above), ECO 2's port buffering (above and in `signoff/pending`), the own clock skew limit (84.5 ps at SS in run 020, five attempts, in `signoff/pending`), so
-`scripts/signoff.sh` and `make signoff` fail on `clock_report` at every level even with SIGNOFF PASS; and a whole `make signoff` from a clean checkout that ends (run 020 was stopped).
+Open:
+- the own clock skew limit (above and in `signoff/pending`);
+- a whole `make signoff` from an empty build folder has not been run: the base's stages alone take about 9.5 h
+  (route 4 h, repair ECO 2.5 h), and the three sign-offs, one at a time, about 4 h more. Run 020 ran it in a clean
+  checkout resuming from the stamped build folder, and was stopped; the verdicts above come from the same make
+  targets (`signoff-base`, `signoff-eco1`, `signoff-eco2`) run from the project's folder.
 
 ### Closure of the first pass
 
@@ -53,30 +56,31 @@ Open: ECO 1's verdict (above), ECO 2's port buffering (above and in `signoff/pen
 ### Targets
 
 Base figures come from the whole sign-off of run 021 (`runs/021_signoff.rst`, commit 16a83cb, on the database that
-commit a8d3c84 built in runs 018 and 019) unless another run is named. The revisions' timing figures are the flow's
-own timer after their repair ECO (run 020); their sign-off verdicts are in the status table above.
+commit a8d3c84 built in runs 018 and 019), the revisions' from their sign-offs of run 022 (`runs/022_revisions.rst`),
+unless another run is named. Slack is the worst of the sign-off timing reports over both clocks.
 
-| target | specification | `fec_slice` (run 021 sign-off) | `fec_slice_eco1` (run 020, flow's timer) | `fec_slice_eco2` (run 021 sign-off) |
+| target | specification | `fec_slice` (run 021 sign-off) | `fec_slice_eco1` (run 022 sign-off) | `fec_slice_eco2` (run 022 sign-off) |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | 941 ps, 5% OCV | +17.9 / +274.0 / +361.0 ps, TNS 0 | +17.7 / +258.0 / +361.2 ps | +17.7 / +258.0 / +360.5 ps, TNS 0 |
-| setup, shift, SS / TT / FF | scan clock | +6,622.8 / +6,693.4 / +6,732.9 ps | not signed off | +6,623.1 / +6,693.7 / +6,733.1 ps |
-| hold, SS / TT / FF | no violation | +5.1 / +5.8 / +3.5 ps, both modes, TNS 0 | +5.1 / +5.8 / +3.6 ps | +5.1 / +5.8 / +3.6 ps, both modes |
-| slew, capacitance, fanout | Liberty limits, slew 320 ps | no violation | no violation | no violation; `electrical` fails on unbuffered ports (above) |
-| clock-pin slew | 60 ps at TT | passes | 44.1 ps | 44.1 ps |
-| clock skew (own limit) | 60 ps | 84.5 ps at SS, 63.1 ps at FF (`make clock-report`) | tree frozen | tree frozen |
-| cells | about 52,000 (estimate) | 64,013 synthesized, 77,564 logic cells routed before the repair, 89 added by it | 6 added, 2 removed, 0 moved; repair none (limits 150 added, 500 moved) | 21 added, 5 removed, 0 moved; repair 1 added |
-| nets rerouted | untouched nets keep their wiring | 214 in the repair ECO (206 and 8) | 24, repair 1 | 77, repair 3 |
-| cell area | | 12,861 um2 | not read | 12,864 um2 |
+| setup, func, SS / TT / FF | 941 ps, 5% OCV | +17.9 / +274.0 / +361.0 ps, TNS 0 | +17.7 / +258.0 / +360.5 ps, TNS 0 | +17.7 / +258.0 / +360.5 ps, TNS 0 |
+| setup, shift, SS / TT / FF | scan clock | +6,622.8 / +6,693.4 / +6,732.9 ps | +6,622.8 / +6,693.4 / +6,732.9 ps | +6,623.1 / +6,693.7 / +6,733.1 ps |
+| hold, SS / TT / FF | no violation | +5.1 / +5.8 / +3.5 ps, both modes, TNS 0 | +5.1 / +5.8 / +3.6 ps, both modes, TNS 0 | +5.1 / +5.8 / +3.6 ps, both modes, TNS 0 |
+| slew, capacitance, fanout, port buffers | Liberty limits, slew 320 ps | no violation | no violation | no violation |
+| clock-pin slew | 60 ps at TT | passes | passes (44.1 ps in the flow's timer) | passes (44.1 ps in the flow's timer) |
+| clock skew (own limit) | 60 ps | 84.5 ps at SS, 63.1 ps at FF (`make clock-report`) | 84.5 / 63.1 ps, tree frozen | 84.5 / 63.1 ps, tree frozen |
+| cells | about 52,000 (estimate) | 64,013 synthesized, 77,564 logic cells routed before the repair, 89 added by it | 63,940 synthesized; 6 added, 2 removed, 0 moved; repair none (limits 150 added, 500 moved) | 63,935 synthesized; 21 added, 4 removed, 0 moved; repair none |
+| nets rerouted | untouched nets keep their wiring | 214 in the repair ECO (206 and 8) | 24, repair 1 | 77 (22 of them held nets released), repair 1 |
+| cell area | | 12,861 um2 | 12,861 um2 | 12,864 um2 |
 | outline | 2:1 at 46% starting utilization | 373.14 x 186.57 um (69,617 um2), 46.02% of the scan netlist (run 004) | same outline and pins (frozen) | same outline and pins (frozen) |
 | keep-out, pin sides, layers, SLVT share | 24 x 24 um keep-out; signals M1 to M7; at most 35% SLVT | `make check-floorplan` passes, 2.6% SLVT of 77,564 logic cells | passes | passes |
-| routing | no violation, no overflow | passes, 682,241 um of wire | no violation left by the route stage | no violation left by the route stage's check after 4 rounds |
-| DRC, LVS | clean | DRC clean (145 of 722 windows, as the deck samples), LVS passes | DRC and LVS passed (run 020) | DRC clean (145 of 722 windows), LVS passes |
-| power | from the workload run | 143.89 mW at TT, 4 mW per SRAM (estimate: typical-only SRAM view) | passed in sign-off (run 020) | 143.89 mW (estimate) |
-| IR drop | 3% per rail | 8.32 mV on VDD (1.19%), 7.16 mV on VSS (1.02%) | passed in sign-off (run 020) | 8.32 mV on VDD, 7.16 mV on VSS |
-| scan | 16 chains, none mixing clocks | flush passes, 17,733 flops | flush passes (runs 020, 021) | flush passes |
-| reset | four-state check | passes (12 checks) | passes (runs 020, 021) | passes |
-| throughput | one frame per 1,536 cycles | 1,536 cycles, 45.3 Gb/s coded (bench `workload`) | bench passes on its copy | bench passes on its copy |
-| coverage, mutants | 90% lines and branches; mutants caught | pass | 30 of 30 after the bench fix (was 25 of 30) | 30 of 30 |
+| routing | no violation, no overflow | passes, 682,241 um of wire | passes, 682,537 um | passes, 682,756 um |
+| DRC, LVS | clean | DRC clean (145 of 722 windows, as the deck samples), LVS passes | same | same |
+| power | from the workload run | 143.89 mW at TT, 4 mW per SRAM (estimate: typical-only SRAM view) | 143.89 mW (estimate) | 143.89 mW (estimate) |
+| IR drop | 3% per rail | 8.32 mV on VDD (1.19%), 7.16 mV on VSS (1.02%) | same | same |
+| scan | 16 chains, none mixing clocks | flush passes, 17,733 flops | flush passes | flush passes, 17,736 flops |
+| reset | four-state check | passes (12 checks) | passes | passes |
+| throughput | one frame per 1,536 cycles | 1,536 cycles, 45.3 Gb/s coded (bench `workload`) | same, bench on its copy | same, bench on its copy |
+| coverage, mutants | 90% lines and branches; mutants caught | pass | pass | pass |
+| views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built and checked (clean checkout, run 019's database) | not handed over | built and checked (clean checkout, run 022's database) |
 
 ## Layout of the repository
 
