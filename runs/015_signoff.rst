@@ -35,12 +35,12 @@ Figures
 
 Worst slack of the sign-off timing reports per mode and corner, in ps (all paths of the reports, both clocks):
 
-=====  ======  ======  ======  ======  ======  ======
-mode   SS su   SS ho   TT su   TT ho   FF su   FF ho
-=====  ======  ======  ======  ======  ======  ======
-func   +17.9   +5.1    +274.0  +5.8    +361.0  -0.3
-shift  +6622.8 +5.1    +6693.4 +5.8    +6732.9 -0.3
-=====  ======  ======  ======  ======  ======  ======
+=====  =======  ======  =======  ======  =======  ======
+mode   SS su    SS ho   TT su    TT ho   FF su    FF ho
+=====  =======  ======  =======  ======  =======  ======
+func   +17.9    +5.1    +274.0   +5.8    +361.0   -0.3
+shift  +6622.8  +5.1    +6693.4  +5.8    +6732.9  -0.3
+=====  =======  ======  =======  ======  =======  ======
 
 Setup has no failing endpoint, so its total negative slack is 0; hold's is -0.3 ps at FF.
 From the command's figures line: 64,013 synthesized cells, cell area 12,860 um2, die 69,617 um2, 682,240 um of

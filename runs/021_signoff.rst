@@ -15,12 +15,12 @@ Base
 
 Worst slack of the sign-off timing reports per mode and corner, in ps (all paths of the reports, both clocks):
 
-=====  ======  ======  ======  ======  ======  ======
-mode   SS su   SS ho   TT su   TT ho   FF su   FF ho
-=====  ======  ======  ======  ======  ======  ======
-func   +17.9   +5.1    +274.0  +5.8    +361.0  +3.5
-shift  +6622.8 +5.1    +6693.4 +5.8    +6732.9 +3.5
-=====  ======  ======  ======  ======  ======  ======
+=====  =======  ======  =======  ======  =======  ======
+mode   SS su    SS ho   TT su    TT ho   FF su    FF ho
+=====  =======  ======  =======  ======  =======  ======
+func   +17.9    +5.1    +274.0   +5.8    +361.0   +3.5
+shift  +6622.8  +5.1    +6693.4  +5.8    +6732.9  +3.5
+=====  =======  ======  =======  ======  =======  ======
 
 No endpoint fails, so every total negative slack is 0. From the command's figures line: 64,013 synthesized cells,
 cell area 12,861 um2, die 69,617 um2, 682,241 um of wire, 143.89 mW at TT (an estimate: typical-only SRAM view),

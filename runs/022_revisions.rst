@@ -52,12 +52,12 @@ ECO 1
 ``lock`` is not applicable in the revision's copy and is judged from the project's folder by ``scripts/signoff.sh``
 (passed). Worst slack of the sign-off timing reports per mode and corner, in ps:
 
-=====  ======  ======  ======  ======  ======  ======
-mode   SS su   SS ho   TT su   TT ho   FF su   FF ho
-=====  ======  ======  ======  ======  ======  ======
-func   +17.7   +5.1    +258.0  +5.8    +360.5  +3.6
-shift  +6622.8 +5.1    +6693.4 +5.8    +6732.9 +3.6
-=====  ======  ======  ======  ======  ======  ======
+=====  =======  ======  =======  ======  =======  ======
+mode   SS su    SS ho   TT su    TT ho   FF su    FF ho
+=====  =======  ======  =======  ======  =======  ======
+func   +17.7    +5.1    +258.0   +5.8    +360.5   +3.6
+shift  +6622.8  +5.1    +6693.4  +5.8    +6732.9  +3.6
+=====  =======  ======  =======  ======  =======  ======
 
 No endpoint fails, so every total negative slack is 0. Figures line: 63,940 synthesized cells, cell area 12,861 um2,
 die 69,617 um2, 682,537 um of wire, 143.89 mW at TT (an estimate: typical-only SRAM view), 75,934 timed endpoints.
@@ -87,12 +87,12 @@ sign-off released the lock, beside the views below; the command took 4,318 s::
 ``electrical`` passed its 13 items, ``port_buffers`` among them. Worst slack of the sign-off timing reports per mode
 and corner, in ps:
 
-=====  ======  ======  ======  ======  ======  ======
-mode   SS su   SS ho   TT su   TT ho   FF su   FF ho
-=====  ======  ======  ======  ======  ======  ======
-func   +17.7   +5.1    +258.0  +5.8    +360.5  +3.6
-shift  +6623.1 +5.1    +6693.7 +5.8    +6733.1 +3.6
-=====  ======  ======  ======  ======  ======  ======
+=====  =======  ======  =======  ======  =======  ======
+mode   SS su    SS ho   TT su    TT ho   FF su    FF ho
+=====  =======  ======  =======  ======  =======  ======
+func   +17.7    +5.1    +258.0   +5.8    +360.5   +3.6
+shift  +6623.1  +5.1    +6693.7  +5.8    +6733.1  +3.6
+=====  =======  ======  =======  ======  =======  ======
 
 No endpoint fails, so every total negative slack is 0. Figures line: 63,935 synthesized cells, cell area 12,864 um2,
 die 69,617 um2, 682,756 um of wire, 143.89 mW at TT (an estimate: typical-only SRAM view), 75,946 timed endpoints.
