@@ -38,9 +38,9 @@ each built and checked by `make check-views` in a clean checkout: 563 pins and 5
 Open:
 - the own clock skew limit (above and in `signoff/pending`);
 - a whole `make signoff` from an empty build folder has not been run: the base's stages alone take about 9.5 h
-  (route 4 h, repair ECO 2.5 h), and the three sign-offs, one at a time, about 4 h more. Run 020 ran it in a clean
-  checkout resuming from the stamped build folder, and was stopped; the verdicts above come from the same make
-  targets (`signoff-base`, `signoff-eco1`, `signoff-eco2`) run from the project's folder.
+  (route 4 h, repair ECO 2.5 h), and the three sign-offs, one at a time, about 3.5 h more. Run 023 ran `make
+  signoff` in a clean checkout of 631473c resuming from the stamped build folder: every stage was up to date, the
+  base and ECO 1 gave SIGNOFF PASS again, and ECO 2's sign-off was still running when this was written.
 
 ### Closure of the first pass
 
