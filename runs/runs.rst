@@ -30,7 +30,7 @@ run  change                              stage          WNS (ps)  TNS (ps)  hold
 020  make signoff, clean checkout        sign-off       +17.9     0         +3.5   n/a                0    12,861
 021  sign-off of all three levels        sign-off       +17.9     0         +3.5   n/a                0    12,861
 022  ECO 2 rebuilt, both ECOs signed     sign-off       +17.7     0         +3.6   n/a                0    12,864
-023  make signoff, clean checkout        sign-off       +17.7     0         +3.5   n/a                0    12,864
+023  make signoff, clean checkout        sign-off       +17.9     0         +3.5   n/a                0    12,861
 ===  ==================================  =============  ========  ========  =====  =================  ===  =============
 
 Records of the runs that decided something: :doc:`001_first_synthesis`, :doc:`002_power_grid`,
