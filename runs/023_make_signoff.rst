@@ -34,4 +34,22 @@ floorplan (184 s) pass; the clock report fails on the frozen tree's skew, 84.5 p
 ECO 2
 -----
 
-ECO 2's sign-off took the lock at about 05:20 and was running when this record was written.
+``scripts/signoff.sh eco2`` took 4,527 s, of which the command 3,966 s::
+
+    SIGNOFF PASS fec_slice_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Worst slack as in run 022: func setup +17.7 / +258.0 / +360.5 ps, hold +5.1 / +5.8 / +3.6 ps, shift setup +6,623.1
+/ +6,693.7 / +6,733.1 ps. Own checks: lock (1 s), scan flush (216 s), reset (2 s) and floorplan (163 s) pass; the
+clock report fails on the frozen tree's skew, 84.5 ps at SS.
+
+Result
+------
+
+``make signoff`` ended at 06:40 after 12,545 s (3 h 29 min) with exit status 2::
+
+    make: *** [Makefile:128: signoff] Error 2
+
+All three levels gave SIGNOFF PASS. ``scripts/signoff.sh`` failed at each level on the own clock skew limit alone
+(``clock_report``), which stays pending, and make reports that as the failure. Nearly all of the wall time went to
+the three sign-offs, run one at a time; the stages were only checked, not run. From an empty build folder the base's
+stages would add about 9.5 h (runs 018 and 019).

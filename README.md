@@ -15,7 +15,7 @@ macro columns are the M6 wires that cross them.
 ## Status
 
 **Release 1.0.** Every level has SIGNOFF PASS from the `signoff` command: the base in run 021, both ECO revisions
-in run 022. One own check stays open at every level: the clock skew of `dsp_clk`, 84.5 ps at SS against the
+in run 022, and all three again in run 023's `make signoff` from a clean checkout. One own check stays open at every level: the clock skew of `dsp_clk`, 84.5 ps at SS against the
 project's own 60 ps limit (five attempts, listed in `signoff/pending`), so `scripts/signoff.sh` and `make signoff`
 end failing on `clock_report` although the command signs each level off. The RTL is frozen at two column decoders:
 the die is 373.14 x 186.57 um, which 46% starting utilization of the scan netlist and the 2:1 outline give (run
@@ -38,9 +38,9 @@ each built and checked by `make check-views` in a clean checkout: 563 pins and 5
 Open:
 - the own clock skew limit (above and in `signoff/pending`);
 - a whole `make signoff` from an empty build folder has not been run: the base's stages alone take about 9.5 h
-  (route 4 h, repair ECO 2.5 h), and the three sign-offs, one at a time, about 3.5 h more. Run 023 ran `make
-  signoff` in a clean checkout of 631473c resuming from the stamped build folder: every stage was up to date, the
-  base and ECO 1 gave SIGNOFF PASS again, and ECO 2's sign-off was still running when this was written.
+  (route 4 h, repair ECO 2.5 h). Run 023 ran `make signoff` in a clean checkout of 631473c, resuming from the
+  stamped build folder: every stage was up to date, and the base, ECO 1 and ECO 2 each gave SIGNOFF PASS, one
+  sign-off at a time, in 12,545 s. It ended with exit status 2, on the own skew check alone.
 
 ### Closure of the first pass
 
