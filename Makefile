@@ -90,6 +90,7 @@ FINISH_INPUTS := $(BUILD)/7_route.odb flow/finish.tcl flow/stream.py $(BACKEND_T
 TIMED         := env CORNERS="$(TIMING_CORNERS)"
 
 PYTHON_EXE ?= python3
+export PYTHON_EXE
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(CTS_SETTINGS),$(BUILD)/6_cts.odb,{ $(TIMED) $(OPENROAD) flow/cts.tcl && $(TIMED) $(OPENROAD) flow/cts_repair.tcl; })
@@ -178,6 +179,7 @@ test:
 	bash tests/unit/run_ring.sh
 	bash tests/unit/run_core.sh
 	python3 tests/unit/test_eco_violations.py
+	$(PYTHON_EXE) tests/unit/test_eco_deck.py
 
 # Bench, coverage and mutants on the RTL
 bench:

@@ -307,13 +307,18 @@ stronger leaf only loads more. Resizing leaves every net's pins as they
 were, so the skew it reads stays that of the extraction. It repairs slew, capacitance and fanout with 5% margins and
 hold with a 5 ps margin, and places only the new and resized cells while every other cell is locked. Only the nets
 whose pins changed lose their wires. Every other net is held as special wiring while the changed nets are routed, so
-its wiring stays exactly as it was. The router does not check corner spacing against special wiring, so the rule
-checker then reads the boxes around the routed nets with every net in place, in a process of its own, and the nets
-of each violation between two nets, or between a net and a new or resized cell, are routed again in the next round,
-at most four. Fill, extraction and the GDS follow. On release 1.1's tree the rounds left eight corner-spacing
-violations on M3 in one spot, because the router checks no corner spacing against held special wiring; neither a
-release of the neighbouring nets nor a detailed route of the whole layout converged (run 030), so this step is
-open for release 1.1.
+its wiring stays exactly as it was. The rule checker then reads the boxes around the routed nets with every net in
+place, in a process of its own, and the nets of each violation between two nets, or between a net and a new or
+resized cell, are routed again in the next round, at most eight. The router checks no corner spacing against held
+special wiring: in run 030 about one routed net in two made a corner-spacing violation on M2 or M3 against a held
+line end, and routing both nets of each again made as many new ones as it cleared (eight left after four rounds).
+So for a corner-spacing violation between a net routed in the round and a held one, only the routed net goes back
+to the router, and the violation's box is blocked on its layer for the later rounds (the blockages exist only while
+the router runs). The router's checker and the kit's deck also read that rule differently (the checker takes the
+larger axis gap, the deck M2.S.6 and M3.S.6 the corner-to-corner distance with its own exemptions), and the full
+route leaves corners that the checker marks and the deck passes; so each corner-spacing marker between nets is
+first judged by the deck on a clip of the routed layout around it (``flow/eco_deck.py``), and one that the deck
+passes is listed apart and routes nothing again. Fill, extraction and the GDS follow.
 
 The new clock buffers and resized leaves change the pins of clock nets, which the edit then times on estimates, so
 the first pass sees their arrival only roughly: run 014's pass left one FF hold endpoint at -0.3 ps. A second pass

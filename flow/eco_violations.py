@@ -11,28 +11,40 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def read_violations(lines):
-    """List each violation of a router report as its set of nets and its set of instances.
+def read_violation_details(lines):
+    """List each violation of a router report as a dict: type, nets, insts, layer and bbox.
 
     The report names a net as net:NAME and a cell as inst:NAME on the srcs
     line, with backslashes before brackets (net:status_word\\[12\\]); both
     the escaped and the plain spelling are kept, so that either finds the
-    database's name.
+    database's name. The bbox line gives the box in um and the layer; a
+    violation without one has bbox and layer None.
     """
     violations = []
     for line in lines:
         line = line.strip()
         if line.startswith("violation type:"):
-            violations.append((set(), set()))
+            violations.append({"type": line.split(":", 1)[1].strip(), "nets": set(), "insts": set(),
+                               "layer": None, "bbox": None})
         elif line.startswith("srcs:"):
             if not violations:
                 raise ValueError(f"a srcs line before any violation type: {line}")
-            nets, insts = violations[-1]
             for kind, name in re.findall(r"\b(net|inst):(\S+)", line):
-                names = nets if kind == "net" else insts
+                names = violations[-1]["nets" if kind == "net" else "insts"]
                 names.add(name)
                 names.add(unescape(name))
+        elif line.startswith("bbox"):
+            match = re.fullmatch(r"bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)", line)
+            if not violations or match is None:
+                raise ValueError(f"an unread bbox line: {line}")
+            violations[-1]["bbox"] = [float(value) for value in match.groups()[:4]]
+            violations[-1]["layer"] = match.group(5)
     return violations
+
+
+def read_violations(lines):
+    """List each violation of a router report as its set of nets and its set of instances."""
+    return [(violation["nets"], violation["insts"]) for violation in read_violation_details(lines)]
 
 
 def sort_violations(violations, rerouted, changed_cells, signal_names):
@@ -60,3 +72,38 @@ def sort_violations(violations, rerouted, changed_cells, signal_names):
             between.append((violation_nets, violation_insts))
             nets |= violation_nets & signal_names
     return made, between, nets
+
+
+CORNER_SPACING = "Corner Spacing"
+
+
+def plan_reroutes(details, round_nets, signal_names):
+    """Choose the nets to route again for the ECO's violations between owners, and the spots to block.
+
+    details lists the violations between shapes of different owners that the
+    ECO made, as read_violation_details gives them. The router checks no
+    corner spacing against held wiring (run 030: in every round about one
+    routed net in two made such a violation, and routing both nets of each
+    again made as many new ones as it cleared). So for a corner-spacing
+    violation between a net routed in this round (round_nets) and any other
+    owner, only the nets routed in this round are routed again, and the
+    violation's box is blocked on its layer so that they cannot come back to
+    that corner. Every other violation has all its signal nets routed again.
+
+    Returns the set of signal nets to route again and the list of
+    (layer, box in um) to block.
+    """
+    nets = set()
+    blocks = []
+    for detail in details:
+        named = {name for name in detail["nets"] if name in signal_names}
+        moved = named & set(round_nets)
+        others = {unescape(name) for name in detail["nets"]} - {unescape(name) for name in moved}
+        if detail["type"] == CORNER_SPACING and moved and (others or detail["insts"]):
+            if detail["layer"] is None or detail["bbox"] is None:
+                raise ValueError(f"a corner-spacing violation without a box: {detail}")
+            nets |= moved
+            blocks.append((detail["layer"], list(detail["bbox"])))
+        else:
+            nets |= named
+    return nets, blocks

@@ -55,6 +55,7 @@ check unit_ring bash tests/unit/run_ring.sh
 check unit_core bash tests/unit/run_core.sh
 check unit_lanes env LANES_DECODERS="2 3 8" bash tests/unit/run_lanes.sh
 check unit_eco_violations python3 tests/unit/test_eco_violations.py
+check unit_eco_deck "${PYTHON_EXE:-python3}" tests/unit/test_eco_deck.py
 
 # Four-state reset check
 check reset_xcheck bash scripts/reset_xcheck.sh

@@ -8,7 +8,8 @@ import sys
 import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
-from eco_violations import read_violations, sort_violations, unescape  # noqa: E402
+from eco_violations import (plan_reroutes, read_violation_details, read_violations, sort_violations,  # noqa: E402
+                            unescape)
 
 # The check's lines for the short of run 017 (a held net over a new scan flop),
 # a short between a rerouted net and a held one, an end-of-line keep-out of a
@@ -82,6 +83,67 @@ class SortViolations(unittest.TestCase):
         made, between, nets = sort_violations(violations, {"u_core.n_1042"}, set(), SIGNALS)
         self.assertEqual(len(between), 1)
         self.assertEqual(nets, {"u_core.n_1042"})
+
+
+CORNERS = r"""violation type: Corner Spacing
+    srcs: net:new_net net:held\[3\]
+    bbox = (81.5220, 140.9090) - (81.5400, 140.9120) on Layer M3
+violation type: Corner Spacing
+    srcs: net:old_a net:old_b
+    bbox = (1.0000, 2.0000) - (1.0180, 2.0000) on Layer M2
+violation type: Metal Spacing
+    srcs: net:new_net net:held\[4\]
+    bbox = (10.0000, 20.0000) - (10.0180, 20.2000) on Layer M3
+violation type: Corner Spacing
+    srcs: net:new_net net:VSS
+    bbox = (5.0000, 6.0000) - (5.0180, 6.0030) on Layer M2
+"""
+CORNER_SIGNALS = {"new_net", "held[3]", "held[4]", "old_a", "old_b"}
+
+
+class ReadDetails(unittest.TestCase):
+    def test_box_and_layer(self):
+        details = read_violation_details(CORNERS.splitlines())
+        self.assertEqual(details[0]["type"], "Corner Spacing")
+        self.assertEqual(details[0]["layer"], "M3")
+        self.assertEqual(details[0]["bbox"], [81.522, 140.909, 81.54, 140.912])
+        self.assertIn("held[3]", details[0]["nets"])
+
+    def test_unread_box(self):
+        with self.assertRaises(ValueError):
+            read_violation_details(["violation type: Short", "srcs: net:a net:b", "bbox = somewhere"])
+
+
+class PlanReroutes(unittest.TestCase):
+    def setUp(self):
+        self.details = read_violation_details(CORNERS.splitlines())
+
+    def test_corner_moves_the_round_net_only(self):
+        nets, blocks = plan_reroutes(self.details[:1], {"new_net"}, CORNER_SIGNALS)
+        self.assertEqual(nets, {"new_net"})
+        self.assertEqual(blocks, [("M3", [81.522, 140.909, 81.54, 140.912])])
+
+    def test_corner_between_older_nets_moves_both(self):
+        # Neither net was routed in this round: both are routed again, nothing is blocked.
+        nets, blocks = plan_reroutes(self.details[1:2], {"new_net"}, CORNER_SIGNALS)
+        self.assertEqual(nets, {"old_a", "old_b"})
+        self.assertEqual(blocks, [])
+
+    def test_spacing_moves_both(self):
+        nets, blocks = plan_reroutes(self.details[2:3], {"new_net"}, CORNER_SIGNALS)
+        self.assertEqual(nets, {"new_net", "held[4]"})
+        self.assertEqual(blocks, [])
+
+    def test_corner_against_supply(self):
+        nets, blocks = plan_reroutes(self.details[3:4], {"new_net"}, CORNER_SIGNALS)
+        self.assertEqual(nets, {"new_net"})
+        self.assertEqual(blocks, [("M2", [5.0, 6.0, 5.018, 6.003])])
+
+    def test_both_routed_this_round(self):
+        # The router saw both nets, so neither side is held: both move, nothing is blocked.
+        nets, blocks = plan_reroutes(self.details[:1], {"new_net", "held[3]"}, CORNER_SIGNALS)
+        self.assertEqual(nets, {"new_net", "held[3]"})
+        self.assertEqual(blocks, [])
 
 
 if __name__ == "__main__":
