@@ -73,7 +73,12 @@ def clip_markers(gds, markers, out):
 
 
 def run_deck(deck, gds, report):
-    """Run the deck on a layout, and fail unless it wrote its report."""
+    """Run the deck on a layout, and fail unless it wrote its report.
+
+    The deck reads a relative report path from the layout's folder, so both
+    paths are given absolute.
+    """
+    gds, report = os.path.abspath(gds), os.path.abspath(report)
     if os.path.exists(report):
         os.remove(report)
     result = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds}", "-rd", f"report_file={report}"],

@@ -52,6 +52,7 @@ class DeckJudge(unittest.TestCase):
         cls.folder = tempfile.mkdtemp(prefix="eco_deck_")
         cls.gds = os.path.join(cls.folder, "corners.gds")
         cls.markers = draw(cls.gds)
+        os.makedirs(os.path.join(cls.folder, "relative"))
         with open(os.path.join(cls.folder, "markers.json"), "w") as listing:
             json.dump(cls.markers, listing)
         cls.result = subprocess.run(
@@ -82,6 +83,16 @@ class DeckJudge(unittest.TestCase):
         found = [("M3.W.1", [(1.5, 0.0), (1.5, 0.2)])]
         self.assertEqual(eco_deck.judge([{"layer": "M3", "bbox": [0.018, 0.0, 0.036, 0.008]}], [(0.0, 0.0)], found),
                          [[]])
+
+    def test_relative_paths(self):
+        # The flow gives paths relative to the project's root.
+        result = subprocess.run(
+            [sys.executable, os.path.join(HERE, "..", "..", "flow", "eco_deck.py"), "--gds", "corners.gds",
+             "--deck", DECK, "--markers", "markers.json", "--out", "relative/verdicts.json"],
+            capture_output=True, text=True, cwd=self.folder)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        with open(os.path.join(self.folder, "relative", "verdicts.json")) as listing:
+            self.assertEqual(len(json.load(listing)), len(CASES))
 
     def test_missing_deck_fails(self):
         result = subprocess.run(
