@@ -11,8 +11,8 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_violations import (CORNER_SPACING, plan_reroutes, read_violation_details,  # noqa: E402
-                            read_violations as parse_violations, sort_violations)
+from eco_violations import (CORNER_SPACING, on_blocks, plan_reroutes, read_violation_details,  # noqa: E402
+                            sort_violations)
 
 
 def peak_gigabytes():
@@ -61,12 +61,6 @@ def run_tcl(design, command):
     """Run a Tcl command and raise its error, which evalTclString only returns."""
     if design.evalTclString(f"catch {{{command}}} eco_message") != "0":
         raise RuntimeError(design.evalTclString("set eco_message"))
-
-
-def read_violations(report):
-    """List the nets and the cells named in each violation of a router report."""
-    with open(report) as listing:
-        return parse_violations(listing)
 
 
 def changed_cells(block, violations, rerouted):
@@ -235,6 +229,8 @@ def judge_corners(design, corners, stem, reports):
 
 # Side of the square tiles that the rule checker reads, in um
 CHECK_TILE_UM = 40
+# Growth of a blocked corner's box on every side, in um
+BLOCK_GROW_UM = 0.001
 
 
 def exec_phase(phase, state, state_file):
@@ -360,7 +356,7 @@ def route(state, step, phase, report, state_file):
     # Each box is grown by a nanometre on every side, since some are lines.
     # The blockages are removed before the database is written.
     dbu = block.getDbUnitsPerMicron()
-    grow = max(1, round(0.001 * dbu))
+    grow = max(1, round(BLOCK_GROW_UM * dbu))
     blockages = []
     for layer_name, (x1, y1, x2, y2) in state.get("blocks", []):
         layer = block.getDataBase().getTech().findLayer(layer_name)
@@ -439,7 +435,14 @@ def route(state, step, phase, report, state_file):
         else:
             if not os.path.exists(report):
                 sys.exit(f"ECO: detailed routing wrote no violation report {report}")
-            violations = read_violations(report)
+            with open(report) as listing:
+                details = read_violation_details(listing)
+            # A net can cross a blocked corner where nothing else reaches its
+            # pin; the round's check then judges the wire without the blockage.
+            blocked = on_blocks(details, state.get("blocks", []), BLOCK_GROW_UM + 0.001)
+            violations = [(detail["nets"], detail["insts"]) for detail in details if detail not in blocked]
+            if blocked:
+                print(f"ECO: pass {attempt}, {len(blocked)} violations on blocked corners", flush=True)
             blocking = {name for nets, _ in violations for name in nets if name in held}
             print(f"ECO: pass {attempt} left {len(violations)} violations, {len(blocking)} on held nets",
                   flush=True)
@@ -544,7 +547,15 @@ def check(state, step, report, check_report, rounds, state_file):
         exec_phase("route", state, state_file)
     unrouted = state["unrouted"]
     to_route = state["to_route"]
-    violations = len(read_violations(report))
+    # The router's violations against the blocked corners name blockages that
+    # are gone from the written database, whose check is the one above.
+    with open(report) as listing:
+        route_details = read_violation_details(listing)
+    blocked = on_blocks(route_details, state.get("blocks", []), BLOCK_GROW_UM + 0.001)
+    violations = len(route_details) - len(blocked)
+    if blocked:
+        print(f"ECO: {len(blocked)} of the router's violations lie on blocked corners, which the written database"
+              " does not hold", flush=True)
 
     # Report
     # A violation of one net alone is listed, but does not stop the stage:
@@ -561,6 +572,7 @@ def check(state, step, report, check_report, rounds, state_file):
         summary.write(f"check_violations_single_net {len(new) - pairs}\n")
         summary.write(f"check_corner_spacing_deck_passed {state['deck_passed']}\n")
         summary.write(f"corners_blocked {len(state.get('blocks', []))}\n")
+        summary.write(f"route_violations_on_blocked_corners {len(blocked)}\n")
         summary.write(f"rounds {round_number}\n")
         for name, seconds, memory in state["steps"]:
             summary.write(f"step {chr(34) + name + chr(34):<40} {seconds:6.0f} s {memory:5.1f} GB\n")

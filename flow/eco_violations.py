@@ -17,15 +17,16 @@ def read_violation_details(lines):
     The report names a net as net:NAME and a cell as inst:NAME on the srcs
     line, with backslashes before brackets (net:status_word\\[12\\]); both
     the escaped and the plain spelling are kept, so that either finds the
-    database's name. The bbox line gives the box in um and the layer; a
-    violation without one has bbox and layer None.
+    database's name. A routing blockage is named as obstruction: with no
+    name, and sets obstruction. The bbox line gives the box in um and the
+    layer; a violation without one has bbox and layer None.
     """
     violations = []
     for line in lines:
         line = line.strip()
         if line.startswith("violation type:"):
             violations.append({"type": line.split(":", 1)[1].strip(), "nets": set(), "insts": set(),
-                               "layer": None, "bbox": None})
+                               "obstruction": False, "layer": None, "bbox": None})
         elif line.startswith("srcs:"):
             if not violations:
                 raise ValueError(f"a srcs line before any violation type: {line}")
@@ -33,6 +34,8 @@ def read_violation_details(lines):
                 names = violations[-1]["nets" if kind == "net" else "insts"]
                 names.add(name)
                 names.add(unescape(name))
+            if re.search(r"\bobstruction:", line):
+                violations[-1]["obstruction"] = True
         elif line.startswith("bbox"):
             match = re.fullmatch(r"bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)", line)
             if not violations or match is None:
@@ -107,3 +110,22 @@ def plan_reroutes(details, round_nets, signal_names):
         else:
             nets |= named
     return nets, blocks
+
+
+def on_blocks(details, blocks, margin):
+    """Pick the violations against a routing blockage that lie inside one of the given blocked boxes.
+
+    blocks lists (layer, box in um) as plan_reroutes gives them; each box is
+    grown by margin um, as the route grows the blockage it lays there.
+    """
+    picked = []
+    for detail in details:
+        if not detail["obstruction"] or detail["bbox"] is None:
+            continue
+        x1, y1, x2, y2 = detail["bbox"]
+        for layer, (bx1, by1, bx2, by2) in blocks:
+            if (layer == detail["layer"] and bx1 - margin <= x1 and by1 - margin <= y1
+                    and x2 <= bx2 + margin and y2 <= by2 + margin):
+                picked.append(detail)
+                break
+    return picked

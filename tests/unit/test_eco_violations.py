@@ -8,7 +8,7 @@ import sys
 import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
-from eco_violations import (plan_reroutes, read_violation_details, read_violations, sort_violations,  # noqa: E402
+from eco_violations import (on_blocks, plan_reroutes, read_violation_details, read_violations, sort_violations,  # noqa: E402
                             unescape)
 
 # The check's lines for the short of run 017 (a held net over a new scan flop),
@@ -144,6 +144,28 @@ class PlanReroutes(unittest.TestCase):
         nets, blocks = plan_reroutes(self.details[:1], {"new_net", "held[3]"}, CORNER_SIGNALS)
         self.assertEqual(nets, {"new_net", "held[3]"})
         self.assertEqual(blocks, [])
+
+
+class OnBlocks(unittest.TestCase):
+    REPORT = r"""violation type: Short
+    srcs: obstruction:  net:_13547_
+    bbox = (122.6790, 62.7840) - (122.6840, 62.7850) on Layer M2
+violation type: Short
+    srcs: obstruction:  net:_13547_
+    bbox = (50.0000, 50.0000) - (50.0100, 50.0100) on Layer M2
+violation type: Short
+    srcs: net:_13547_ net:_13548_
+    bbox = (122.6790, 62.7840) - (122.6840, 62.7850) on Layer M2
+"""
+
+    def test_only_blockages_on_blocked_corners(self):
+        details = read_violation_details(self.REPORT.splitlines())
+        self.assertTrue(details[0]["obstruction"])
+        self.assertFalse(details[2]["obstruction"])
+        blocks = [("M2", [122.68, 62.78, 122.683, 62.784]), ("M3", [50.0, 50.0, 50.01, 50.01])]
+        # The first lies on a blocked corner; the second is a blockage of the design's own on another layer's
+        # corner, and the third names two nets: both stay violations.
+        self.assertEqual(on_blocks(details, blocks, 0.002), [details[0]])
 
 
 if __name__ == "__main__":
