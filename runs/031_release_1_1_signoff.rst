@@ -1,0 +1,171 @@
+Run 031: repair routing with blocked corners, and make signoff of release 1.1
+==========================================================================
+
+Run 031 takes up run 030's build folder, whose stages through the sign-off extraction of ``final.odb`` were found up
+to date by the hashes of their inputs, and runs ``make signoff`` on the new repair routing. The machine had 15
+cores and 47 GB; every stage ran with 4 threads, detailed routing with 12.
+
+Why run 030's rounds stalled
+----------------------------
+
+A trial took run 030's repair edit (``repair_placed.odb``) and ran the routing rounds alone in a folder of its own.
+Each round's corner-spacing markers between nets were clipped out of the routed layout (3 um around each) and run
+through the kit's KLayout deck: 19 of round 1's 20 broke M3.S.6 or M2.S.6 (20 nm corner to corner), nearly all
+line ends of new or rerouted vias on the track next to a held via, 18 nm across and 0 to 3 nm along. So the router
+does place real corner violations against held special wiring, as run 030 read it. The markers between untouched
+nets that the checker also reports in those tiles are of another kind: the deck passed all five that were tried on
+``final.gds`` (line ends 18 nm across and 8 to 14 nm along, and one parallel run that the checker marks), so the
+router's checker and the deck read that rule differently.
+
+Routing both nets of a violation again, as run 030 did, made about as many new violations as it cleared. The
+rounds now send back only the net routed in the round, block the violation's box on its layer for the later rounds,
+and let the deck judge each corner-spacing marker first (``doc/plan.rst``, commits f5d5f33 and ab5ed9e). In the
+trial the deck judged from the first check on and the new rule took over from the second check on; the trial
+ended clean after four rounds (2,361 s, peak 13.1 GB):
+
+=====  ===========================================  =========================================================
+round  check after the round                        next round
+=====  ===========================================  =========================================================
+1      21 between nets; the deck passes 1 of 20     (old rule) 38 nets routed again
+2      12 between nets; the deck passes 2 of 14     12 corners blocked, 7 nets routed again
+3      2 between nets; the deck passes 2 of 4       2 more corners blocked, 2 nets routed again
+4      0 between nets; the deck passes 2 of 2       none: 204 nets routed in all, 0 violations
+=====  ===========================================  =========================================================
+
+First repair pass
+-----------------
+
+``make signoff`` was started three times on the base's first repair pass. The first stopped in the check after
+round 1, because KLayout read the deck's relative report path from the layout's folder (commit ab5ed9e gives it
+absolute paths, with a unit test that fails without them). The second routed clean, its last check found nothing,
+but the stage stopped on one short in the router's own report between a net and a blockage of a blocked corner,
+which the written database no longer holds (commit 3d5afc2 leaves those out, and the check phase then passed on
+that same state). The third ran the whole stage, 2,999 s:
+
+=====================================  ===========  =======================================================
+step                                   wall time    result
+=====================================  ===========  =======================================================
+edit (read, far-pin buffers, trim,     212 s        4 clock buffers, 20 trim steps (dsp_clk 79.6 ps at SS,
+repair, placement)                                  51.8 ps at FF), 72 hold cells, 18 cells resized
+round 1                                856 + 398 s  21 between nets, the deck passes 1 of 20 corner markers;
+                                                    19 corners blocked, 20 nets routed again
+round 2                                280 + 237 s  10 between nets, the deck passes 1 of 11; 10 more corners
+                                                    blocked, 5 nets routed again
+round 3                                322 + 146 s  2 between nets, the deck passes 1 of 3; 2 more corners
+                                                    blocked, 2 nets routed again
+round 4                                199 + 70 s   0 between nets, the deck passes 1 of 1; 188 nets routed in
+                                                    all, 0 violations, peak 13.4 GB
+fill, views, the flow's extraction     171 s        hold +14.4 / +8.4 / +1.9 ps at SS / TT / FF on the flow's
+                                                    extraction, setup +34.1 ps at SS, clock-pin slew 53.8 ps
+=====================================  ===========  =======================================================
+
+Second repair pass and the base's sign-off
+------------------------------------------
+
+Sign-off's extraction of ``repair.odb`` took 596 s. On it the second pass read hold at +14.4 / +8.4 / +1.9 ps at
+SS / TT / FF, added 6 hold cells (FF to +5.1 ps in its timer), resized nothing, and routed their 13 nets in one
+round, clean (172 s; the stage 596 s). ``scripts/cell_count.tcl`` on ``eco.odb``:
+
+==========================  =========================  ======================
+kind                        run 031, signed-off base   release 1.0 (run 024)
+==========================  =========================  ======================
+clock buffers, ``dsp_clk``  410 (78.3 um2)             2,706 (533 um2)
+delay cells, ``dsp_clk``    160 (16.5 um2)             3,358 (244.8 um2)
+clock gates                 670 (206.9 um2)            285
+hold cells                  3,478 (355.0 um2)          5,927 (604.9 um2)
+logic cells in all          70,048 (12,075.5 um2)      77,478 (12,851 um2)
+==========================  =========================  ======================
+
+``scripts/signoff.sh`` then ran the command on ``eco.odb`` (2,801 s)::
+
+    SIGNOFF PASS fec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===============================  =====================================================================
+figure                           sign-off of run 031
+===============================  =====================================================================
+setup, func, SS / TT / FF        +34.1 / +260.9 / +344.6 ps (``setup_slack_func_*``)
+hold, func and shift, SS / TT    +14.4 / +10.5 / +4.9 ps
+/ FF
+setup, shift, SS / TT / FF       +6,639.2 / +6,706.3 / +6,743.7 ps
+slew, capacitance, clock-pin     no violation; clock-pin slew 53.8 ps at TT (limit 60); port skew of
+slew, port skew                  ``dsp_clk`` 35.7 ps at SS (limit 47.05)
+power at TT, workload            135.5 mW, of it the clock network 9.1 mW (6.7%), registers 18.1 mW,
+                                 logic 10.1 mW, SRAMs 98.2 mW (estimate: typical-only SRAM view)
+IR drop                          10.0 mV on VDD (1.43%), 8.7 mV on VSS (1.25%)
+DRC, LVS, routing                DRC clean (the deck's sampled windows), LVS passes, 0 router violations,
+                                 673,520 um of wire
+cells, area                      64,013 synthesized, 70,048 placed, 12,075.5 um2
+===============================  =====================================================================
+
+Release 1.0's sign-off read 143.89 mW at TT on the same workload (run 021); its clock network's share on
+sign-off's split is not on record, only the 14.0% of the timer's default-activity estimate (run 024).
+
+The own checks: scan flush (164 s, 17 passed), the four-state reset check (2 s) and ``make check-floorplan`` (102 s,
+23 checks, 3.0% SLVT) pass. The clock report fails on the skew of ``dsp_clk`` at SS alone, on the flow's extraction
+of ``eco.odb``: 226.2 to 312.0 ps, 85.8 ps at SS, and 149.1 to 206.7 ps, 57.6 ps at FF (limit 60 ps); ``ring_clk``
+14.2 / 11.4 ps; mean insertion of ``dsp_clk`` 280.4 ps at SS over 17,535 register clock pins. Sign-off's own skew
+figure, which it does not limit, reads 71.8 ps (``clock_skew_ns``). The first pass's trim had read 79.6 ps before
+routing; the latest pin moved from 305.9 to 312.0 ps once the pass's nets were routed and extracted. The row stays
+in ``signoff/pending``.
+
+Worst paths of the signed-off base
+----------------------------------
+
+``make worst-paths WORST_STEM=build/fec_slice/eco WORST_SPEF=build/signoff/fec_slice/parasitics/CORNER.spef
+CORNER=SS`` (then TT, then FF, one corner a session) times ``eco.odb`` on sign-off's own parasitics of this run with
+the sign-off constraints of each mode, and gives the three worst setup and hold paths of each mode: launch and
+capture clock arrival, common-path credit (CRPR) and slack, in ps. Its worst func setup, func hold and shift setup
+equal sign-off's report above at every corner. Its worst shift hold does not: sign-off reports the func mode's
+worst hold path in shift mode too (14.4 / 10.5 / 4.9 ps at SS / TT / FF), while this report's shift mode finds
+20.3 / 11.1 / 5.1 ps; the difference is not traced. The scan link's credit is that of the worst shift-mode link
+(17.4 / 28.0 / 23.1 ps). Excerpt of its output, with the flop type that synthesis appends to register names left
+out:
+
+SS::
+
+    func  setup 1  slack     34.09  launch    287.29  capture   1170.00  CRPR    7.30  u_column_lanes.syndrome_nonzero/QN -> u_frame_control.status[63]/D
+    func  setup 2  slack     38.32  launch    276.06  capture   1127.27  CRPR   13.94  u_dsp_reset.u_reset_sync.q/QN -> u_column_lanes.chain[0].group[2].u_result_gate.u_icg/ENA
+    func  setup 3  slack     57.39  launch    276.06  capture   1128.23  CRPR   13.94  u_dsp_reset.u_reset_sync.q/QN -> u_row_datapath.rel_capture[1].u_capture_gate.u_icg_leaf3/ENA
+    func  hold  1  slack     14.38  launch    235.81  capture    311.63  CRPR   17.23  u_row_datapath.captured_rel[867]/QN -> u_row_datapath.soft_reliability[355]/D
+    func  hold  2  slack     15.64  launch    251.52  capture    290.24  CRPR    0.00  scan_in[10] -> u_row_datapath.bits_capture[0].captured[180]/SI
+    func  hold  3  slack     16.50  launch    259.49  capture    320.36  CRPR   22.63  u_column_lanes.chain[1].group[2].lane[0].shifted_syndrome[16]/QN -> u_column_lanes.chain[1].group[7].lane[11].shifted_syndrome[16]/SI
+    shift setup 1  slack   6639.20  launch     83.28  capture  10081.11  CRPR    0.00  u_ring_node.ring_out_data[28]/QN -> scan_out[15]
+    shift setup 2  slack   6667.51  launch     81.11  capture  10068.89  CRPR    0.00  scan_in[15] -> u_ring_cdc.u_not_ready_sync.stage1/SI
+    shift setup 3  slack   6674.42  launch    307.83  capture  10296.93  CRPR    0.00  u_row_datapath.soft_reliability[461]/QN -> scan_out[10]
+    shift hold  1  slack     20.29  launch    245.45  capture    282.32  CRPR   17.43  u_row_datapath.held_row[1][724]/QN -> u_row_datapath.held_row[2][726]/SI
+    shift hold  2  slack     20.54  launch    255.00  capture    300.50  CRPR    0.00  dm_hard[19] -> u_input_packer.in_hard[19]/D
+    shift hold  3  slack     20.59  launch    264.35  capture    320.47  CRPR   37.29  u_row_datapath.held_row[2][289]/QN -> u_row_datapath.write_row[34]/SI
+    scan link CRPR: -17.43  272.89   clock reconvergence pessimism
+
+TT::
+
+    func  setup 1  slack    260.92  launch    213.79  capture   1091.94  CRPR   11.03  u_dsp_reset.u_reset_sync.q/QN -> u_column_lanes.chain[0].group[2].u_result_gate.u_icg/ENA
+    func  setup 2  slack    276.67  launch    213.79  capture   1093.23  CRPR   11.03  u_dsp_reset.u_reset_sync.q/QN -> u_row_datapath.rel_capture[1].u_capture_gate.u_icg_leaf3/ENA
+    func  setup 3  slack    277.12  launch    213.79  capture   1096.04  CRPR   11.03  u_dsp_reset.u_reset_sync.q/QN -> u_row_datapath.rel_capture[1].u_capture_gate.u_icg_leaf2/ENA
+    func  hold  1  slack     10.52  launch    201.26  capture    244.61  CRPR   17.79  u_column_lanes.chain[1].group[2].lane[0].shifted_syndrome[16]/QN -> u_column_lanes.chain[1].group[7].lane[11].shifted_syndrome[16]/SI
+    func  hold  2  slack     11.06  launch    201.65  capture    242.83  CRPR   27.98  u_row_datapath.held_row[2][289]/QN -> u_row_datapath.write_row[34]/SI
+    func  hold  3  slack     11.52  launch    195.68  capture    226.38  CRPR    0.00  scan_in[10] -> u_row_datapath.bits_capture[0].captured[180]/SI
+    shift setup 1  slack   6706.25  launch     65.27  capture  10063.20  CRPR    0.00  u_ring_node.ring_out_data[28]/QN -> scan_out[15]
+    shift setup 2  slack   6722.70  launch     63.20  capture  10053.96  CRPR    0.00  scan_in[15] -> u_ring_cdc.u_not_ready_sync.stage1/SI
+    shift setup 3  slack   6754.42  launch    236.62  capture  10230.05  CRPR    0.00  u_row_datapath.soft_reliability[461]/QN -> scan_out[10]
+    shift hold  1  slack     11.06  launch    201.65  capture    242.83  CRPR   27.98  u_row_datapath.held_row[2][289]/QN -> u_row_datapath.write_row[34]/SI
+    shift hold  2  slack     11.74  launch    191.03  capture    217.45  CRPR   13.80  u_row_datapath.held_row[1][724]/QN -> u_row_datapath.held_row[2][726]/SI
+    shift hold  3  slack     12.07  launch    209.56  capture    245.17  CRPR   13.80  u_row_datapath.held_row[1][430]/QN -> u_row_datapath.held_row[1][686]/D
+    scan link CRPR: -27.98  222.85   clock reconvergence pessimism
+
+FF::
+
+    func  setup 1  slack    344.58  launch    197.86  capture   1133.81  CRPR    0.00  u_output_stage.out_data[71]/QN -> out_data[71]
+    func  setup 2  slack    360.56  launch    197.20  capture   1133.81  CRPR    0.00  u_output_stage.out_data[121]/QN -> out_data[121]
+    func  setup 3  slack    364.26  launch    197.89  capture   1133.81  CRPR    0.00  u_output_stage.out_data[70]/QN -> out_data[70]
+    func  hold  1  slack      4.94  launch    160.50  capture    201.34  CRPR   14.86  u_row_datapath.bits_capture[2].captured[35]/QN -> u_row_datapath.bits_capture[0].captured[37]/SI
+    func  hold  2  slack      5.11  launch    168.58  capture    201.60  CRPR   23.08  u_row_datapath.held_row[2][289]/QN -> u_row_datapath.write_row[34]/SI
+    func  hold  3  slack      5.31  launch    169.17  capture    197.78  CRPR    4.76  u_row_datapath.write_row[30]/QN -> u_bits_c0_h0.u_ram/wd_in[30]
+    shift setup 1  slack   6743.67  launch     55.93  capture  10053.84  CRPR    0.00  u_ring_node.ring_out_data[28]/QN -> scan_out[15]
+    shift setup 2  slack   6751.48  launch     53.84  capture  10046.36  CRPR    0.00  scan_in[15] -> u_ring_cdc.u_not_ready_sync.stage1/SI
+    shift setup 3  slack   6801.38  launch    198.37  capture  10193.70  CRPR    0.00  u_row_datapath.soft_reliability[461]/QN -> scan_out[10]
+    shift hold  1  slack      5.11  launch    168.58  capture    201.60  CRPR   23.08  u_row_datapath.held_row[2][289]/QN -> u_row_datapath.write_row[34]/SI
+    shift hold  2  slack      5.31  launch    169.17  capture    197.78  CRPR    4.76  u_row_datapath.write_row[30]/QN -> u_bits_c0_h0.u_ram/wd_in[30]
+    shift hold  3  slack      5.44  launch    167.86  capture    199.74  CRPR   14.79  u_output_stage.out_data[116]/QN -> u_output_stage.out_data[115]/SI
+    scan link CRPR: -23.08  186.52   clock reconvergence pessimism
+

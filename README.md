@@ -8,46 +8,47 @@ rows. The block is implemented flat on ASAP7 with fourteen 256x128 SRAM macros.
 
 ![routed fec_slice](runs/fec_slice_route.png)
 
-The picture is release 1.0's repaired base database of run 014, not a released one, and release 1.1's repaired base
-is not written yet, so no picture shows a released database: bit copies c2 and c0 back to back left of the lane
-array, c1 right of it, the reliability columns at both ends, and the keep-out west of centre. The horizontal bands
-over the macro columns are the M6 wires that cross them.
+The picture is release 1.1's signed-off base, `eco.odb` of run 031 (`make picture`): bit copies c2 and c0 back to
+back left of the lane array, c1 right of it, the reliability columns at both ends, and the keep-out west of centre.
+The horizontal bands over the macro columns are the M6 wires that cross them.
 
 ## Status
 
-**Release 1.1 is in progress; release 1.0 is the signed-off release.** Release 1.1 rebuilds the `dsp_clk` tree with
-the RTL, outline, pins, macros, power grid and port budgets unchanged. Every register now sits one leaf driver
-below one shared tree: each clock gate is cloned per cluster of its registers and each cluster of free registers
-gets a leaf buffer, so gated and free registers share the tree down to its leaf nets (Clocks and power in
-`doc/plan.rst`, runs 024 to 026). Release 1.0 is commit 7d0bd2a and rebuilds with
-`git checkout 7d0bd2a && make signoff`.
+**Release 1.1 is in progress: its base is signed off, its ECO revisions are not yet; release 1.0 is the signed-off
+release of all three levels.** Release 1.1 rebuilds the `dsp_clk` tree with the RTL, outline, pins, macros, power
+grid and port budgets unchanged. Every register now sits one leaf driver below one shared tree: each clock gate is
+cloned per cluster of its registers and each cluster of free registers gets a leaf buffer, so gated and free
+registers share the tree down to its leaf nets (Clocks and power in `doc/plan.rst`, runs 024 to 026). Release 1.0
+is commit 7d0bd2a and rebuilds with `git checkout 7d0bd2a && make signoff`.
 
-Run 030 builds release 1.1 from an empty build folder with `make implement` and `make signoff` (figures below from
-commits 0478c60 to 1ba8531, whose flow is the same through the sign-off extraction). Through the sign-off extraction its
-figures repeat runs 028 and 029. Its repair ECO did not get through: its trim now also resizes the cells above the
-leaves (79.6 ps at SS against 87.8 with the leaves alone), but its routing left eight corner-spacing violations
-between nets in one spot through four rounds on held wiring, a release of their neighbours diverged, and a
-detailed route of the whole layout after two rounds cleared the spot but kept 70 violations elsewhere (run 030).
-So the second repair pass, the sign-offs, both ECOs and the views of release 1.1 have not run, and no level of
-release 1.1 is signed off. Main's repair routing is back to release 1.0's four rounds on held wiring, the
-closest of the three tries (eight violations left).
+Run 031 ran `make signoff` on run 030's build folder, which run 030 had started empty; every stage through the
+sign-off extraction was up to date by the hashes of its inputs. The repair ECO's routing now sends back only the
+net routed in a round for a corner-spacing violation against held wiring, blocks that corner for the later rounds,
+and lets the kit's deck judge each corner marker first (`doc/plan.rst`); the first pass then routed clean in four
+rounds where run 030's stalled. Figures below come from commit 3d5afc2 (runs 030 and 031).
 
-| figure | release 1.0 | target of 1.1 | release 1.1 so far |
+| level | database | sign-off | what stands open |
 |---|---|---|---|
-| `dsp_clk` skew, extracted, SS / FF | 84.5 / 63.1 ps (run 021) | at most 60 ps at both | 102.6 / 63.2 ps on sign-off's parasitics with the repair's four far-pin buffers, 79.6 / 51.8 ps after its trim, before routing (run 030); missed after three attempts (`signoff/pending`) |
-| `dsp_clk` mean insertion delay at SS | 472.0 ps at global route (about 440 ps extracted) | at most 350 ps | 280.5 ps on sign-off's parasitics (runs 029 and 030) |
-| balance delay cells | 3,358 | at most 340 | 160 (runs 028 and 030) |
-| hold cells | 5,927 at global route, about 6,000 routed | at most half of 1.0's | 3,400 routed and 72 in the repair's first pass (run 030): over half of 1.0's (about 2,960), so missed so far |
-| cell area, logic cells | 12,861 um2, 77,564 routed | both lower | 12,067 um2 and 69,966 logic cells routed, before the repair ECO (run 030) |
-| power at TT, clock network's share | 143.89 mW (estimate); clock 14.0% of the timer's default-activity estimate | lower | 182.9 mW against 198.5 mW on the timer's default-activity estimate, clock 12.6 mW (6.9%) against 27.8 mW (14.0%), routed base before the repair ECO (run 030); sign-off open |
-| setup WNS at SS, func | +17.9 ps | at least +17.9 ps | +34.1 ps on sign-off's parasitics in the flow's timer (run 030); sign-off open |
-| hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | open; in the repair's timer after its edit: hold +6.3 / +6.8 / +5.1 ps at SS / TT / FF, no slew or capacitance miss, clock-pin slew 53.9 ps at TT (run 030) |
-| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | open |
+| `fec_slice` | run 031: run 030's routed base after both repair passes | **SIGNOFF PASS** (run 031, commit 3d5afc2) | own clock skew limit at SS (85.8 ps) |
+| `fec_slice_eco1` | run 031: ECO 1 applied again by its script to run 031's base | running in run 031 | sign-off |
+| `fec_slice_eco2` | run 031: ECO 2 applied again to run 031's ECO 1 | its chain running in run 031 | sign-off, views |
 
-The sign-off timer credits the common path: a shift-mode scan link on the 1.1 tree gets 19.3 ps of clock
-reconvergence pessimism back (run 026, `make worst-paths`). Open for 1.1: the repair ECO, sign-off of the base, both
-ECOs applied again and signed off, the views of the base and `fec_slice_eco2`, the worst-path record of the
-signed-off base, the picture of the released database, and the end of run 030's `make signoff`.
+| figure | release 1.0 | target of 1.1 | release 1.1 |
+|---|---|---|---|
+| `dsp_clk` skew, extracted, SS / FF | 84.5 / 63.1 ps (run 021) | at most 60 ps at both | 85.8 / 57.6 ps on the signed-off base (run 031, own clock report on the flow's extraction; sign-off's own figure 71.8 ps): FF met, SS missed after three attempts (`signoff/pending`) |
+| `dsp_clk` mean insertion delay at SS | 472.0 ps at global route (about 440 ps extracted) | at most 350 ps | 280.4 ps (run 031) — met |
+| balance delay cells | 3,358 | at most 340 | 160 (run 031) — met |
+| hold cells in the routed base | 5,927 at global route, about 6,000 routed | at most half of 1.0's | 3,478 (run 031): over half of 1.0's (about 2,960) — missed after two attempts; open |
+| cell area, logic cells | 12,861 um2, 77,564 routed | both lower | 12,075.5 um2, 70,048 (run 031) — met |
+| power at TT on the locked workload | 143.89 mW (estimate); clock 14.0% of the timer's default-activity estimate | lower | 135.5 mW (estimate: typical-only SRAM view), clock network 9.1 mW (6.7%) on sign-off's split (run 031) — met; default-activity estimate 182.9 against 198.5 mW, clock 6.9% against 14.0% (run 030) |
+| setup WNS at SS, func | +17.9 ps | at least +17.9 ps | +34.1 ps (run 031) — met |
+| hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | met at sign-off (run 031): hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, clock-pin slew 53.8 ps, IR drop 1.43% |
+| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none (run 031); sign-off running. ECO 2: running |
+
+The sign-off timer credits the common path: on the signed-off base the worst shift-mode scan link at SS gets 17.4
+ps of clock reconvergence pessimism back (run 031, `make worst-paths`; 19.3 ps on run 026's tree). Open for 1.1:
+the sign-offs of both ECO revisions, the views of the base and `fec_slice_eco2`, the own skew limit at SS, and the
+hold-cell target.
 
 ## Release 1.0
 
