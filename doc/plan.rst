@@ -314,7 +314,8 @@ special wiring: in run 030 about one routed net in two made a corner-spacing vio
 line end, and routing both nets of each again made as many new ones as it cleared (eight left after four rounds).
 So for a corner-spacing violation between a net routed in the round and a held one, only the routed net goes back
 to the router, and the violation's box is blocked on its layer for the later rounds (the blockages exist only while
-the router runs). The router's checker and the kit's deck also read that rule differently (the checker takes the
+the router runs); a blocked corner that comes back is one the routed net cannot leave, and then both nets are
+routed again. The router's checker and the kit's deck also read that rule differently (the checker takes the
 larger axis gap, the deck M2.S.6 and M3.S.6 the corner-to-corner distance with its own exemptions), and the full
 route leaves corners that the checker marks and the deck passes; so each corner-spacing marker between nets is
 first judged by the deck on a clip of the routed layout around it (``flow/eco_deck.py``), and one that the deck

@@ -535,7 +535,8 @@ def check(state, step, report, check_report, rounds, state_file):
     if between and round_number < rounds:
         listed = [detail for number, detail in enumerate(details)
                   if number not in passed and (detail["nets"], detail["insts"]) in shared]
-        nets, blocks = plan_reroutes(listed, state.get("round_nets", state["pending"]), signal_names)
+        nets, blocks = plan_reroutes(listed, state.get("round_nets", state["pending"]), signal_names,
+                                     state.get("blocks", []))
         if not nets:
             sys.exit("ECO: violations between nets name no signal net to route again")
         state.setdefault("blocks", []).extend(blocks)

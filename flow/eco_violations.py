@@ -80,7 +80,7 @@ def sort_violations(violations, rerouted, changed_cells, signal_names):
 CORNER_SPACING = "Corner Spacing"
 
 
-def plan_reroutes(details, round_nets, signal_names):
+def plan_reroutes(details, round_nets, signal_names, blocked=()):
     """Choose the nets to route again for the ECO's violations between owners, and the spots to block.
 
     details lists the violations between shapes of different owners that the
@@ -91,18 +91,23 @@ def plan_reroutes(details, round_nets, signal_names):
     violation between a net routed in this round (round_nets) and any other
     owner, only the nets routed in this round are routed again, and the
     violation's box is blocked on its layer so that they cannot come back to
-    that corner. Every other violation has all its signal nets routed again.
+    that corner. A corner that comes back although it was blocked (blocked
+    lists the corners blocked so far) is one that the routed net cannot
+    leave, where its pin lies (ECO 2 of run 031): then all its signal nets are
+    routed again. Every other violation has all its signal nets routed again.
 
     Returns the set of signal nets to route again and the list of
     (layer, box in um) to block.
     """
     nets = set()
     blocks = []
+    known = {(layer, tuple(box)) for layer, box in blocked}
     for detail in details:
         named = {name for name in detail["nets"] if name in signal_names}
         moved = named & set(round_nets)
         others = {unescape(name) for name in detail["nets"]} - {unescape(name) for name in moved}
-        if detail["type"] == CORNER_SPACING and moved and (others or detail["insts"]):
+        again = detail["bbox"] is not None and (detail["layer"], tuple(detail["bbox"])) in known
+        if detail["type"] == CORNER_SPACING and moved and (others or detail["insts"]) and not again:
             if detail["layer"] is None or detail["bbox"] is None:
                 raise ValueError(f"a corner-spacing violation without a box: {detail}")
             nets |= moved

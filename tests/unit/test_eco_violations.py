@@ -145,6 +145,19 @@ class PlanReroutes(unittest.TestCase):
         self.assertEqual(nets, {"new_net", "held[3]"})
         self.assertEqual(blocks, [])
 
+    def test_corner_back_after_block_moves_both(self):
+        # A blocked corner that comes back: the held net moves too, and nothing is blocked again.
+        nets, blocks = plan_reroutes(self.details[:1], {"new_net"}, CORNER_SIGNALS,
+                                     [("M3", [81.522, 140.909, 81.54, 140.912])])
+        self.assertEqual(nets, {"new_net", "held[3]"})
+        self.assertEqual(blocks, [])
+
+    def test_other_blocked_corner_keeps_rule(self):
+        nets, blocks = plan_reroutes(self.details[:1], {"new_net"}, CORNER_SIGNALS,
+                                     [("M2", [81.522, 140.909, 81.54, 140.912])])
+        self.assertEqual(nets, {"new_net"})
+        self.assertEqual(len(blocks), 1)
+
 
 class OnBlocks(unittest.TestCase):
     REPORT = r"""violation type: Short
