@@ -231,6 +231,12 @@ def judge_corners(design, corners, stem, reports):
 CHECK_TILE_UM = 40
 # Growth of a blocked corner's box on every side, in um
 BLOCK_GROW_UM = 0.001
+# Reach of the router's violations against a blocked corner's blockage, in
+# um: a short lies inside the blockage, a spacing or end-of-line violation
+# beside it, within the layer's largest spacing (31 nm on M2 and M3). ECO 2
+# of run 031 left spacing and end-of-line violations 35 nm from a blocked box
+# where the check, without the blockages, found nothing.
+BLOCK_REACH_UM = 0.05
 
 
 def exec_phase(phase, state, state_file):
@@ -439,7 +445,7 @@ def route(state, step, phase, report, state_file):
                 details = read_violation_details(listing)
             # A net can cross a blocked corner where nothing else reaches its
             # pin; the round's check then judges the wire without the blockage.
-            blocked = on_blocks(details, state.get("blocks", []), BLOCK_GROW_UM + 0.001)
+            blocked = on_blocks(details, state.get("blocks", []), BLOCK_REACH_UM)
             violations = [(detail["nets"], detail["insts"]) for detail in details if detail not in blocked]
             if blocked:
                 print(f"ECO: pass {attempt}, {len(blocked)} violations on blocked corners", flush=True)
@@ -539,7 +545,10 @@ def check(state, step, report, check_report, rounds, state_file):
                                      state.get("blocks", []))
         if not nets:
             sys.exit("ECO: violations between nets name no signal net to route again")
-        state.setdefault("blocks", []).extend(blocks)
+        known = state.setdefault("blocks", [])
+        for layer, box in blocks:
+            if [layer, list(box)] not in known:
+                known.append([layer, list(box)])
         print(f"ECO: round {round_number}, {len(blocks)} corners to block, {len(nets)} nets to route again",
               flush=True)
         state["round"] += 1
@@ -552,7 +561,7 @@ def check(state, step, report, check_report, rounds, state_file):
     # are gone from the written database, whose check is the one above.
     with open(report) as listing:
         route_details = read_violation_details(listing)
-    blocked = on_blocks(route_details, state.get("blocks", []), BLOCK_GROW_UM + 0.001)
+    blocked = on_blocks(route_details, state.get("blocks", []), BLOCK_REACH_UM)
     violations = len(route_details) - len(blocked)
     if blocked:
         print(f"ECO: {len(blocked)} of the router's violations lie on blocked corners, which the written database"

@@ -121,7 +121,8 @@ def on_blocks(details, blocks, margin):
     """Pick the violations against a routing blockage that lie inside one of the given blocked boxes.
 
     blocks lists (layer, box in um) as plan_reroutes gives them; each box is
-    grown by margin um, as the route grows the blockage it lays there.
+    grown by margin um, the reach of the router's spacing checks beside the
+    blockage that the route lays there.
     """
     picked = []
     for detail in details:

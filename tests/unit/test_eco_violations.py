@@ -180,6 +180,15 @@ violation type: Short
         # corner, and the third names two nets: both stay violations.
         self.assertEqual(on_blocks(details, blocks, 0.002), [details[0]])
 
+    def test_spacing_beside_a_blocked_corner(self):
+        # Run 031's ECO 2: an end-of-line marker 35 nm below a blocked box counts with the spacing reach only.
+        details = read_violation_details([
+            "violation type: Lef58EolKeepOut", "srcs: obstruction:  net:net8597",
+            "bbox = (110.4710, 164.2490) - (110.4750, 164.2500) on Layer M2"])
+        blocks = [["M2", [110.476, 164.286, 110.479, 164.304]]]
+        self.assertEqual(on_blocks(details, blocks, 0.002), [])
+        self.assertEqual(on_blocks(details, blocks, 0.05), details)
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
