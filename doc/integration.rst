@@ -223,6 +223,14 @@ earliest clock-to-output, sooner by         19.6 ps             13.4 ps         
 The figures of the two levels agree within 0.001 ps on these rows, and the table gives the larger. At 3 fF the functional outputs
 stayed within the 2.0 ps tolerance. Most of each level's time went to the flat timing of each corner.
 
+Release 1.1's base (run 031's repaired database, signed off in run 031) was built and checked by ``make
+check-views`` in the project's checkout with commit 3d5afc2's flow, which built that database (1,211 s for views and
+check). The LEF abstract again matched all 563 pins and 595 shapes, the 1,632 arcs of each corner agreed with flat
+timing within 0.002 ps, and no port path started or ended at an SRAM. At 3 fF ``scan_out`` differed by up to -6.9 /
+-7.1 / -7.3 ps at SS / TT / FF (7, 7 and 8 bits beyond 2.0 ps), and the earliest clock-to-output of a functional
+output was sooner than the model's by 25.0 / 17.0 / 12.7 ps, against 19.6 / 13.4 / 9.8 ps for release 1.0; the
+cause of that difference, on the one shared tree with its lower insertion delay, has not been traced.
+
 A trial on run 012's routed and finished database before its repair ECO (``make check-views VIEWS_STEM=final
 VIEWS_SOURCE_TARGET=``) gave the same figures.
 

@@ -169,3 +169,55 @@ FF::
     shift hold  3  slack      5.44  launch    167.86  capture    199.74  CRPR   14.79  u_output_stage.out_data[116]/QN -> u_output_stage.out_data[115]/SI
     scan link CRPR: -23.08  186.52   clock reconvergence pessimism
 
+
+ECO 1 and ECO 2 on the new base
+-------------------------------
+
+``make signoff`` applied each revision again by its own script, ECO 1 to run 031's signed-off base and ECO 2 to ECO
+1's repaired database, beside the base's sign-off:
+
+==========================  =====================================  ==============================================
+stage                       ECO 1                                  ECO 2
+==========================  =====================================  ==============================================
+edit                        36 s: 6 cells added, 2 removed, 0      34 s: 21 cells added, 4 removed, 0 moved
+                            moved, ``u_row_datapath.flip_enable``  (the three new flops of ``u_ring_node`` among
+                            changed                                them)
+route                       598 s: 20 nets, two rounds, 2 corners  failed after 3,353 s: 60 nets (5 held nets
+                            blocked, clean                         released), six rounds, 10 corners blocked
+finish, extraction, repair  340 s, 725 s, 463 s: the repair adds   see below
+                            nothing
+==========================  =====================================  ==============================================
+
+ECO 2's route stage stopped on two things of the rounds themselves. In rounds 3 to 5 one net, ``net8597``, came
+back to the same M2 corner against ``status_word[134]`` although that corner was blocked, crossing the blockage,
+while the blocked net alone went back to the router each time. Commit 5726f24 routes both nets of a blocked corner
+that comes back; the stage picked that up from its check after round 5, since each phase starts the script anew,
+and round 6 routed the pair with the check finding nothing between nets. The stage then stopped on the router's
+own report of that round: spacing and end-of-line markers 35 nm beside the blockages of blocked corners, which the
+written database does not hold. Commit 2797084 counts those too (within 50 nm of a blocked box) and blocks a corner
+once.
+
+The route stage was then resumed by hand from its state, in the check phase with commit 2797084's scripts (49 s:
+the deck passes 5 corner markers, 0 violations between nets, the router's 10 markers all beside blocked corners),
+and ``make fec_slice_eco2 -o fec_slice_eco2-route`` ran ECO 2's finish, extraction and repair stages after it
+without making its route stage or anything upstream again. The route stage has no stamp, and the two commits
+change the scripts of every repair stage, so the next ``make signoff`` builds the base's repair passes and both
+revisions again with them.
+
+ECO 1's sign-off (``scripts/signoff.sh eco1``, from its patched copy, after the base's released the lock; the
+command 2,706 s)::
+
+    SIGNOFF PASS fec_slice_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +34.1 / +261.0 / +344.6 ps and hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF in func mode, shift setup as the
+base's; ``goals``: 6 cells added (at most 150), 0 moved (at most 500); ``frozen`` passed; 63,940 synthesized cells,
+70,052 placed, 12,075.8 um2, 673,753 um of wire, 135.5 mW at TT (estimate), IR drop 1.43%. The own lock (from the
+project's root), scan flush (141 s), reset (2 s) and floorplan (95 s) checks pass; the clock report judges the
+frozen tree of the base.
+
+Views of the base
+-----------------
+
+``make check-views`` on the base's ``eco.odb`` built the abstract, netlist, SPEF, SDC and one Liberty model per
+corner, each in a session with only its corner loaded, and checked them against the database and flat timing in
+1,211 s: 563 pins and 595 shapes match, 1,632 arcs per corner agree within 0.002 ps (``doc/integration.rst``).

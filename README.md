@@ -14,24 +14,28 @@ The horizontal bands over the macro columns are the M6 wires that cross them.
 
 ## Status
 
-**Release 1.1 is in progress: its base is signed off, its ECO revisions are not yet; release 1.0 is the signed-off
-release of all three levels.** Release 1.1 rebuilds the `dsp_clk` tree with the RTL, outline, pins, macros, power
-grid and port budgets unchanged. Every register now sits one leaf driver below one shared tree: each clock gate is
-cloned per cluster of its registers and each cluster of free registers gets a leaf buffer, so gated and free
-registers share the tree down to its leaf nets (Clocks and power in `doc/plan.rst`, runs 024 to 026). Release 1.0
-is commit 7d0bd2a and rebuilds with `git checkout 7d0bd2a && make signoff`.
+**Release 1.1 is in progress: its base and ECO 1 are signed off, ECO 2 is in its sign-off; release 1.0 is the
+signed-off release of all three levels.** Release 1.1 rebuilds the `dsp_clk` tree with the RTL, outline, pins,
+macros, power grid and port budgets unchanged. Every register now sits one leaf driver below one shared tree: each
+clock gate is cloned per cluster of its registers and each cluster of free registers gets a leaf buffer, so gated
+and free registers share the tree down to its leaf nets (Clocks and power in `doc/plan.rst`, runs 024 to 026).
+Release 1.0 is commit 7d0bd2a and rebuilds with `git checkout 7d0bd2a && make signoff`.
 
 Run 031 ran `make signoff` on run 030's build folder, which run 030 had started empty; every stage through the
 sign-off extraction was up to date by the hashes of its inputs. The repair ECO's routing now sends back only the
 net routed in a round for a corner-spacing violation against held wiring, blocks that corner for the later rounds,
-and lets the kit's deck judge each corner marker first (`doc/plan.rst`); the first pass then routed clean in four
-rounds where run 030's stalled. Figures below come from commit 3d5afc2 (runs 030 and 031).
+and lets the kit's deck judge each corner marker first (`doc/plan.rst`); the base's first pass then routed clean in
+four rounds where run 030's stalled. The base and ECO 1 figures below come from commit 3d5afc2's flow. ECO 2's
+route stage stopped on two faults of those rounds, fixed in commits 5726f24 and 2797084, and was resumed by hand
+from its last check; its later stages ran through make (run 031). Those two commits change the scripts of every
+repair stage, so the next `make signoff` builds the base's repair passes and both revisions again; until it has,
+no single commit has built all three levels.
 
 | level | database | sign-off | what stands open |
 |---|---|---|---|
-| `fec_slice` | run 031: run 030's routed base after both repair passes | **SIGNOFF PASS** (run 031, commit 3d5afc2) | own clock skew limit at SS (85.8 ps) |
-| `fec_slice_eco1` | run 031: ECO 1 applied again by its script to run 031's base | running in run 031 | sign-off |
-| `fec_slice_eco2` | run 031: ECO 2 applied again to run 031's ECO 1 | its chain running in run 031 | sign-off, views |
+| `fec_slice` | run 031: run 030's routed base after both repair passes | **SIGNOFF PASS** (run 031, commit 3d5afc2's flow) | own clock skew limit at SS (85.8 ps); views built and checked |
+| `fec_slice_eco1` | run 031: ECO 1 applied again by its script to run 031's base | **SIGNOFF PASS** (run 031, commit 3d5afc2's flow) | own clock skew limit at SS (tree frozen) |
+| `fec_slice_eco2` | run 031: ECO 2 applied again to run 031's ECO 1, route resumed at commit 2797084 | running (run 031) | sign-off, views |
 
 | figure | release 1.0 | target of 1.1 | release 1.1 |
 |---|---|---|---|
@@ -43,12 +47,12 @@ rounds where run 030's stalled. Figures below come from commit 3d5afc2 (runs 030
 | power at TT on the locked workload | 143.89 mW (estimate); clock 14.0% of the timer's default-activity estimate | lower | 135.5 mW (estimate: typical-only SRAM view), clock network 9.1 mW (6.7%) on sign-off's split (run 031) — met; default-activity estimate 182.9 against 198.5 mW, clock 6.9% against 14.0% (run 030) |
 | setup WNS at SS, func | +17.9 ps | at least +17.9 ps | +34.1 ps (run 031) — met |
 | hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | met at sign-off (run 031): hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, clock-pin slew 53.8 ps, IR drop 1.43% |
-| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none (run 031); sign-off running. ECO 2: running |
+| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none, SIGNOFF PASS (run 031) — met. ECO 2: 21 added, 4 removed, 0 moved; sign-off running |
 
 The sign-off timer credits the common path: on the signed-off base the worst shift-mode scan link at SS gets 17.4
-ps of clock reconvergence pessimism back (run 031, `make worst-paths`; 19.3 ps on run 026's tree). Open for 1.1:
-the sign-offs of both ECO revisions, the views of the base and `fec_slice_eco2`, the own skew limit at SS, and the
-hold-cell target.
+ps of clock reconvergence pessimism back (run 031, `make worst-paths`; 19.3 ps on run 026's tree). The base's views
+are built and checked (`make check-views`, run 031, `doc/integration.rst`). Open for 1.1: ECO 2's sign-off and
+views, the own skew limit at SS, the hold-cell target, and a `make signoff` of all three levels on one commit.
 
 ## Release 1.0
 
