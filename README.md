@@ -131,9 +131,9 @@ unless another run is named. Slack is the worst of the sign-off timing reports o
 | `rtl/` | Verilog of the slice, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `tests/unit/` | unit tests of the arithmetic, the lanes, the ring, a core smoke test and the incremental route's violation sorting |
+| `tests/unit/` | unit tests of the arithmetic, the lanes, the ring, a core smoke test, the incremental route's violation sorting and its deck judgement of corner markers |
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's own |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and `config.mk` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, `config.mk`, and the repair ECO's incremental routing with its KLayout deck judgement (`eco_route.py`, `eco_deck.py`) |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan flush, four-state reset, clock skew), CI and the full sign-off |
 | `eco/` | ECO 1 and ECO 2 as patches to the RTL, model and bench, applied to copies under `build/` |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
