@@ -230,6 +230,8 @@ timing within 0.002 ps, and no port path started or ended at an SRAM. At 3 fF ``
 -7.1 / -7.3 ps at SS / TT / FF (7, 7 and 8 bits beyond 2.0 ps), and the earliest clock-to-output of a functional
 output was sooner than the model's by 25.0 / 17.0 / 12.7 ps, against 19.6 / 13.4 / 9.8 ps for release 1.0; the
 cause of that difference, on the one shared tree with its lower insertion delay, has not been traced.
+``fec_slice_eco2`` of release 1.1 (run 031's database) was checked the same way with ``make check-views
+LEVEL=fec_slice_eco2 VIEWS_SOURCE_TARGET=`` (1,098 s), with the same figures.
 
 A trial on run 012's routed and finished database before its repair ECO (``make check-views VIEWS_STEM=final
 VIEWS_SOURCE_TARGET=``) gave the same figures.

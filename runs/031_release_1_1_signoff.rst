@@ -215,9 +215,11 @@ base's; ``goals``: 6 cells added (at most 150), 0 moved (at most 500); ``frozen`
 project's root), scan flush (141 s), reset (2 s) and floorplan (95 s) checks pass; the clock report judges the
 frozen tree of the base.
 
-Views of the base
------------------
+Views of the base and ECO 2
+---------------------------
 
 ``make check-views`` on the base's ``eco.odb`` built the abstract, netlist, SPEF, SDC and one Liberty model per
 corner, each in a session with only its corner loaded, and checked them against the database and flat timing in
 1,211 s: 563 pins and 595 shapes match, 1,632 arcs per corner agree within 0.002 ps (``doc/integration.rst``).
+``make check-views LEVEL=fec_slice_eco2 VIEWS_SOURCE_TARGET=`` did the same for ECO 2's repaired database in
+1,098 s, with the same figures.
