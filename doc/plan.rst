@@ -315,11 +315,12 @@ line end, and routing both nets of each again made as many new ones as it cleare
 So for a corner-spacing violation between a net routed in the round and a held one, only the routed net goes back
 to the router, and the violation's box is blocked on its layer for the later rounds (the blockages exist only while
 the router runs); a blocked corner that comes back is one the routed net cannot leave, and then both nets are
-routed again. The router's checker and the kit's deck also read that rule differently (the checker takes the
-larger axis gap, the deck M2.S.6 and M3.S.6 the corner-to-corner distance with its own exemptions), and the full
-route leaves corners that the checker marks and the deck passes; so each corner-spacing marker between nets is
-first judged by the deck on a clip of the routed layout around it (``flow/eco_deck.py``), and one that the deck
-passes is listed apart and routes nothing again. Fill, extraction and the GDS follow.
+routed again. Every corner marker between nets counts, although the router's checker and the kit's deck read that rule
+differently (the checker takes the larger axis gap, the deck M2.S.6 and M3.S.6 the corner-to-corner distance with
+its own exemptions): sign-off's routing check reads the router's rules, and ECO 2 of run 031 failed it on five
+corner markers that the deck passed (``scripts/eco_deck.py`` tells the two apart on clips of a GDS). The router's own
+violations against the temporary blockages, inside them or within 50 nm beside them, do not count, since the round's
+check judges the layout without them. Fill, extraction and the GDS follow.
 
 The new clock buffers and resized leaves change the pins of clock nets, which the edit then times on estimates, so
 the first pass sees their arrival only roughly: run 014's pass left one FF hold endpoint at -0.3 ps. A second pass

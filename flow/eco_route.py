@@ -11,8 +11,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_violations import (CORNER_SPACING, on_blocks, plan_reroutes, read_violation_details,  # noqa: E402
-                            sort_violations)
+from eco_violations import on_blocks, plan_reroutes, read_violation_details, sort_violations  # noqa: E402
 
 
 def peak_gigabytes():
@@ -189,44 +188,6 @@ def clear_pin_access(block):
     return len(masters)
 
 
-def judge_corners(design, corners, stem, reports):
-    """Judge corner-spacing markers with the kit's deck on clips of the routed layout.
-
-    The router's checker and the kit's deck read the corner spacing of M2
-    and M3 differently, and the router leaves corners in a full route that
-    its checker marks and the deck passes (flow/eco_deck.py). The routed
-    database is written as DEF and streamed as sign-off's GDS is, and the
-    deck runs on a clip around each marker. Returns, for each marker, the
-    deck's rules with a marker there; any failure stops the stage.
-    """
-    env = os.environ
-    run_tcl(design, f"write_def {stem}_check.def")
-    stream = [env.get("PYTHON_EXE", "python3"), os.path.join(os.path.dirname(os.path.abspath(__file__)), "stream.py"),
-              "--def", f"{stem}_check.def", "--top", env["DESIGN_NAME"], "--tech", env["KLAYOUT_TECH"],
-              "--lef", *env["STREAM_LEFS"].split(), "--gds", *env["STREAM_GDS"].split(),
-              "--black-box", env["MACRO_NAME"], "--out", f"{stem}_check.gds"]
-    result = subprocess.run(stream, capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.exit(f"ECO: streaming the routed layout for the deck failed:\n{result.stdout}{result.stderr}")
-    markers = [{"layer": corner["layer"], "bbox": corner["bbox"]} for corner in corners]
-    with open(f"{reports}/eco_corner_markers.json", "w") as listing:
-        json.dump(markers, listing)
-    deck = [env.get("PYTHON_EXE", "python3"), os.path.join(os.path.dirname(os.path.abspath(__file__)), "eco_deck.py"),
-            "--gds", f"{stem}_check.gds", "--deck", env["ECO_DRC_DECK"],
-            "--markers", f"{reports}/eco_corner_markers.json", "--out", f"{reports}/eco_corner_deck.json"]
-    result = subprocess.run(deck, capture_output=True, text=True)
-    print(result.stdout, end="", flush=True)
-    if result.returncode != 0:
-        sys.exit(f"ECO: the deck's judgement of corner-spacing markers failed:\n{result.stdout}{result.stderr}")
-    with open(f"{reports}/eco_corner_deck.json") as listing:
-        verdicts = json.load(listing)
-    if len(verdicts) != len(corners):
-        sys.exit(f"ECO: the deck judged {len(verdicts)} of {len(corners)} corner-spacing markers")
-    for name in (f"{stem}_check.def", f"{stem}_check.gds"):
-        os.remove(name)
-    return verdicts
-
-
 # Side of the square tiles that the rule checker reads, in um
 CHECK_TILE_UM = 40
 # Growth of a blocked corner's box on every side, in um
@@ -265,8 +226,6 @@ def main():
     if phase == "first":
         if os.path.exists(state_file):
             os.remove(state_file)
-        if os.path.exists(f"{reports}/eco_corner_deck.rpt"):
-            os.remove(f"{reports}/eco_corner_deck.rpt")
         state = {"round": 1, "attempt": 0, "steps": [], "released": [], "started": time.time()}
     else:
         with open(state_file) as listing:
@@ -515,32 +474,11 @@ def check(state, step, report, check_report, rounds, state_file):
     found = [(detail["nets"], detail["insts"]) for detail in details]
     cells = changed_cells(block, found, rerouted)
     new, shared, between = sort_violations(found, rerouted, cells, signal_names)
-
-    # Let the kit's deck judge the corner-spacing markers between nets
-    # A marker that the deck passes is listed apart and routes nothing again.
-    corners = [number for number, detail in enumerate(details)
-               if detail["type"] == CORNER_SPACING and (detail["nets"], detail["insts"]) in shared]
-    passed = []
-    if corners:
-        verdicts = judge_corners(design, [details[number] for number in corners], stem, reports)
-        passed = [number for number, rules in zip(corners, verdicts) if not rules]
-        with open(f"{reports}/eco_corner_deck.rpt", "a") as listing:
-            for number, rules in zip(corners, verdicts):
-                detail = details[number]
-                listing.write(f"round {round_number} {detail['layer']} {detail['bbox']} "
-                              f"{' '.join(sorted(detail['nets'] | detail['insts']))}: "
-                              f"{' '.join(rules) if rules else 'the deck finds nothing'}\n")
-        print(f"ECO: round {round_number}, the deck passes {len(passed)} of {len(corners)} corner-spacing markers"
-              " between nets", flush=True)
-        found = [pair for number, pair in enumerate(found) if number not in set(passed)]
-        new, shared, between = sort_violations(found, rerouted, cells, signal_names)
-    state["deck_passed"] = len(passed)
     print(f"ECO: round {round_number} check, {len(new)} violations on routed nets or changed cells,"
           f" {len(shared)} between shapes of different nets or cells, {len(between)} nets in them", flush=True)
     step(f"check the layout, round {round_number}")
     if between and round_number < rounds:
-        listed = [detail for number, detail in enumerate(details)
-                  if number not in passed and (detail["nets"], detail["insts"]) in shared]
+        listed = [detail for detail in details if (detail["nets"], detail["insts"]) in shared]
         nets, blocks = plan_reroutes(listed, state.get("round_nets", state["pending"]), signal_names,
                                      state.get("blocks", []))
         if not nets:
@@ -580,7 +518,6 @@ def check(state, step, report, check_report, rounds, state_file):
         summary.write(f"route_violations {violations}\n")
         summary.write(f"check_violations_between_nets {pairs}\n")
         summary.write(f"check_violations_single_net {len(new) - pairs}\n")
-        summary.write(f"check_corner_spacing_deck_passed {state['deck_passed']}\n")
         summary.write(f"corners_blocked {len(state.get('blocks', []))}\n")
         summary.write(f"route_violations_on_blocked_corners {len(blocked)}\n")
         summary.write(f"rounds {round_number}\n")

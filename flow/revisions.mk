@@ -33,7 +33,7 @@ ECO2_DIR ?= build/$(DESIGN_NAME)_eco2
 # database is reported at the corners that sign-off judges.
 REVISION_CORNERS := SS TT FF
 REVISION_EDIT_SETTINGS  = VT_LIST THREADS
-REVISION_ROUTE_SETTINGS = ECO_DRC_DECK DESIGN_NAME KLAYOUT_TECH STREAM_LEFS STREAM_GDS MACRO_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_LAYER_ADJUSTMENTS ROUTE_THREADS ROUTE_ITERATIONS THREADS
+REVISION_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_LAYER_ADJUSTMENTS ROUTE_THREADS ROUTE_ITERATIONS THREADS
 REVISION_FINISH_SETTINGS = REVISION_CORNERS ECO_CLOCK_SLEW_LIMIT_PS FILL_CELLS RCX_RULES FINAL_SDC KLAYOUT_TECH \
                            STREAM_LEFS STREAM_GDS THREADS
 
@@ -101,7 +101,7 @@ $(DESIGN_NAME)_$(1)-edit: $$($(2)_NETLIST_TARGET) $$($(2)_START_TARGET)
 	    awk '$$(REVISION_CHAINS)' $$($(2)_DIR)/reports/eco_summary.txt $$($(2)_START_CHAINS) > $$($(2)_DIR)/reports/scan_chains.txt; })
 
 $(DESIGN_NAME)_$(1)-route: $(DESIGN_NAME)_$(1)-edit
-	$$(call stage,$(1)_route,$$($(2)_DIR)/final_placed.odb flow/eco_route.py flow/eco_violations.py flow/eco_deck.py flow/stream.py,$$(REVISION_ROUTE_SETTINGS),$$($(2)_DIR)/final_routed.odb,\
+	$$(call stage,$(1)_route,$$($(2)_DIR)/final_placed.odb flow/eco_route.py flow/eco_violations.py,$$(REVISION_ROUTE_SETTINGS),$$($(2)_DIR)/final_routed.odb,\
 	  $$($(1)_ENV) $$(OPENROAD) -python flow/eco_route.py)
 
 $(DESIGN_NAME)_$(1)-finish: $(DESIGN_NAME)_$(1)-route

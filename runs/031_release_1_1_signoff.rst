@@ -223,3 +223,26 @@ corner, each in a session with only its corner loaded, and checked them against 
 1,211 s: 563 pins and 595 shapes match, 1,632 arcs per corner agree within 0.002 ps (``doc/integration.rst``).
 ``make check-views LEVEL=fec_slice_eco2 VIEWS_SOURCE_TARGET=`` did the same for ECO 2's repaired database in
 1,098 s, with the same figures.
+
+ECO 2's sign-off
+----------------
+
+After the resumed route, ECO 2's finish (209 s), extraction (498 s) and repair (513 s: nothing added, one net routed
+again, clean) ran through make, and ``scripts/signoff.sh eco2`` ran the command (2,426 s)::
+
+    SIGNOFF FAIL fec_slice_eco2 (not signed off): 27 passed; failed: routing; not applicable: lock, antenna,
+    rebuilt, levels, faults, record
+
+``routing`` failed on five corner-spacing markers on M2 (``rules/Corner_Spacing/M2``): ``_36664_`` and ``net272``,
+``_36804_`` and ``net7571``, ``net8598`` and ``status_word[101]``, ``net8598`` and ``status_word[115]``,
+``status_word[102]`` and ``status_word[134]``. They are the markers between nets that the route stage's last check
+found and the deck passed on clips, so the stage let them stand: sign-off's routing check reads the router's own
+rules, which the deck does not replace. Everything else passed: setup +34.1 ps and hold +14.4 / +10.5 / +4.9 ps at
+SS / TT / FF in func mode, ``goals`` 21 cells added (at most 150) and 0 moved (at most 500), ``frozen``, DRC, LVS,
+63,935 synthesized cells, 70,069 placed, 12,078.2 um2, 673,969 um of wire, 135.5 mW at TT (estimate). The own scan
+flush (160 s), reset (2 s) and floorplan (112 s) checks pass.
+
+So the deck no longer passes any marker in the repair's rounds: every corner marker between nets counts again,
+and ``eco_deck.py`` moved to ``scripts/`` as the means to tell checker-only corners from the deck's (commit after
+2797084, ``doc/plan.rst``). ECO 2 of release 1.1 is not signed off; its route stage, and with the changed scripts
+every repair stage of the three levels, runs again on the next ``make signoff``.

@@ -1,4 +1,4 @@
-"""Unit test of the repair's deck judgement of corner-spacing markers (flow/eco_deck.py).
+"""Unit test of the deck judgement of router corner-spacing markers (scripts/eco_deck.py).
 
 Draws line ends of M3 on neighbouring tracks, 18 nm wide and 18 nm apart
 across as the router lays them, at several gaps along the track, runs the
@@ -17,7 +17,7 @@ import unittest
 import klayout.db as db
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-sys.path.insert(0, os.path.join(HERE, "..", "..", "flow"))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "scripts"))
 import eco_deck  # noqa: E402
 
 DECK = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "drc", "asap7.lydrc")
@@ -56,7 +56,7 @@ class DeckJudge(unittest.TestCase):
         with open(os.path.join(cls.folder, "markers.json"), "w") as listing:
             json.dump(cls.markers, listing)
         cls.result = subprocess.run(
-            [sys.executable, os.path.join(HERE, "..", "..", "flow", "eco_deck.py"), "--gds", cls.gds, "--deck", DECK,
+            [sys.executable, os.path.join(HERE, "..", "..", "scripts", "eco_deck.py"), "--gds", cls.gds, "--deck", DECK,
              "--markers", os.path.join(cls.folder, "markers.json"), "--out", os.path.join(cls.folder, "verdicts.json")],
             capture_output=True, text=True)
 
@@ -87,7 +87,7 @@ class DeckJudge(unittest.TestCase):
     def test_relative_paths(self):
         # The flow gives paths relative to the project's root.
         result = subprocess.run(
-            [sys.executable, os.path.join(HERE, "..", "..", "flow", "eco_deck.py"), "--gds", "corners.gds",
+            [sys.executable, os.path.join(HERE, "..", "..", "scripts", "eco_deck.py"), "--gds", "corners.gds",
              "--deck", DECK, "--markers", "markers.json", "--out", "relative/verdicts.json"],
             capture_output=True, text=True, cwd=self.folder)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
@@ -96,7 +96,7 @@ class DeckJudge(unittest.TestCase):
 
     def test_missing_deck_fails(self):
         result = subprocess.run(
-            [sys.executable, os.path.join(HERE, "..", "..", "flow", "eco_deck.py"), "--gds", self.gds,
+            [sys.executable, os.path.join(HERE, "..", "..", "scripts", "eco_deck.py"), "--gds", self.gds,
              "--deck", os.path.join(self.folder, "no_such_deck.lydrc"),
              "--markers", os.path.join(self.folder, "markers.json"), "--out", os.path.join(self.folder, "none.json")],
             capture_output=True, text=True)

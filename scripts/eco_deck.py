@@ -1,16 +1,16 @@
-# fec_slice incremental routing: the kit's DRC deck on clips around corner-spacing markers
+# fec_slice: the kit's DRC deck on clips around the router checker's corner-spacing markers
 #
 # The router's rule checker (drt::check_drc) reads the technology LEF's corner
 # spacing on M2 and M3 (CORNERSPACING CONVEXCORNER ... SPACING 0.02) as the
-# larger of the two axis gaps, so two line ends on neighbouring tracks 18 nm
-# apart across and 14 nm along make a marker. The kit's deck measures the same
-# rule (M2.S.6, M3.S.6) as the corner-to-corner distance, with its own
-# exemptions, and the router itself leaves such corners in a full route: the
-# check of run 030's repair found 31 corner-spacing markers in the checked
-# tiles, nearly all between untouched nets, and the deck on clips of the
-# final GDS passed the five of them that were tried. A corner-spacing marker
-# of the ECO is therefore judged here by the deck itself, on a clip of the
-# routed layout around it.
+# larger of the two axis gaps; the kit's deck measures the same rule (M2.S.6,
+# M3.S.6) as the corner-to-corner distance, with its own exemptions. This
+# script tells the two apart for a list of markers: run 031 found 19 of the
+# first 20 corner markers that the repair ECO's routing made against held
+# wiring to be real M2.S.6 or M3.S.6 violations, and the five corner markers
+# between untouched nets that were tried on the final GDS to be deck-clean.
+# The repair ECO does not use it to pass a marker: sign-off's routing check
+# reads the router's rules, and failed ECO 2 of run 031 on five corner
+# markers that this script had passed.
 #
 # Usage: python3 flow/eco_deck.py --gds GDS --deck DECK --markers IN.json --out OUT.json
 # IN.json lists the markers as {"layer": "M3", "bbox": [x1, y1, x2, y2]} in um.

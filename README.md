@@ -14,8 +14,8 @@ The horizontal bands over the macro columns are the M6 wires that cross them.
 
 ## Status
 
-**Release 1.1 is in progress: its base and ECO 1 are signed off, ECO 2 is in its sign-off; release 1.0 is the
-signed-off release of all three levels.** Release 1.1 rebuilds the `dsp_clk` tree with the RTL, outline, pins,
+**Release 1.1 is in progress: its base and ECO 1 are signed off, ECO 2 is not (sign-off's routing check failed on
+five corner-spacing markers); release 1.0 is the signed-off release of all three levels.** Release 1.1 rebuilds the `dsp_clk` tree with the RTL, outline, pins,
 macros, power grid and port budgets unchanged. Every register now sits one leaf driver below one shared tree: each
 clock gate is cloned per cluster of its registers and each cluster of free registers gets a leaf buffer, so gated
 and free registers share the tree down to its leaf nets (Clocks and power in `doc/plan.rst`, runs 024 to 026).
@@ -23,11 +23,12 @@ Release 1.0 is commit 7d0bd2a and rebuilds with `git checkout 7d0bd2a && make si
 
 Run 031 ran `make signoff` on run 030's build folder, which run 030 had started empty; every stage through the
 sign-off extraction was up to date by the hashes of its inputs. The repair ECO's routing now sends back only the
-net routed in a round for a corner-spacing violation against held wiring, blocks that corner for the later rounds,
-and lets the kit's deck judge each corner marker first (`doc/plan.rst`); the base's first pass then routed clean in
-four rounds where run 030's stalled. The base and ECO 1 figures below come from commit 3d5afc2's flow. ECO 2's
+net routed in a round for a corner-spacing violation against held wiring, and blocks that corner for the later
+rounds (`doc/plan.rst`); the base's first pass then routed clean in four rounds where run 030's stalled. The base and ECO 1 figures below come from commit 3d5afc2's flow. ECO 2's
 route stage stopped on two faults of those rounds, fixed in commits 5726f24 and 2797084, and was resumed by hand
-from its last check; its later stages ran through make (run 031). Those two commits change the scripts of every
+from its last check; its later stages ran through make. Its sign-off then failed on five corner-spacing markers on
+M2 that the rounds had let stand because the kit's deck passes them: sign-off's routing check reads the router's
+rules, so main's rounds no longer let the deck pass any marker (run 031). These changes touch the scripts of every
 repair stage, so the next `make signoff` builds the base's repair passes and both revisions again; until it has,
 no single commit has built all three levels.
 
@@ -35,7 +36,7 @@ no single commit has built all three levels.
 |---|---|---|---|
 | `fec_slice` | run 031: run 030's routed base after both repair passes | **SIGNOFF PASS** (run 031, commit 3d5afc2's flow) | own clock skew limit at SS (85.8 ps); views built and checked |
 | `fec_slice_eco1` | run 031: ECO 1 applied again by its script to run 031's base | **SIGNOFF PASS** (run 031, commit 3d5afc2's flow) | own clock skew limit at SS (tree frozen) |
-| `fec_slice_eco2` | run 031: ECO 2 applied again to run 031's ECO 1, route resumed at commit 2797084 | running (run 031) | sign-off, views |
+| `fec_slice_eco2` | run 031: ECO 2 applied again to run 031's ECO 1, route resumed at commit 2797084 | **SIGNOFF FAIL** (run 031): `routing`, five corner-spacing markers on M2; 27 checks passed | routing again with main's rounds, sign-off; views built and checked on this database |
 
 | figure | release 1.0 | target of 1.1 | release 1.1 |
 |---|---|---|---|
@@ -47,12 +48,13 @@ no single commit has built all three levels.
 | power at TT on the locked workload | 143.89 mW (estimate); clock 14.0% of the timer's default-activity estimate | lower | 135.5 mW (estimate: typical-only SRAM view), clock network 9.1 mW (6.7%) on sign-off's split (run 031) — met; default-activity estimate 182.9 against 198.5 mW, clock 6.9% against 14.0% (run 030) |
 | setup WNS at SS, func | +17.9 ps | at least +17.9 ps | +34.1 ps (run 031) — met |
 | hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | met at sign-off (run 031): hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, clock-pin slew 53.8 ps, IR drop 1.43% |
-| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none, SIGNOFF PASS (run 031) — met. ECO 2: 21 added, 4 removed, 0 moved; sign-off running |
+| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none, SIGNOFF PASS (run 031) — met. ECO 2: 21 added, 4 removed, 0 moved (`goals` passes), SIGNOFF FAIL on routing (run 031) — open |
 
 The sign-off timer credits the common path: on the signed-off base the worst shift-mode scan link at SS gets 17.4
 ps of clock reconvergence pessimism back (run 031, `make worst-paths`; 19.3 ps on run 026's tree). The base's views
-are built and checked (`make check-views`, run 031, `doc/integration.rst`). Open for 1.1: ECO 2's sign-off and
-views, the own skew limit at SS, the hold-cell target, and a `make signoff` of all three levels on one commit.
+are built and checked (`make check-views`, run 031, `doc/integration.rst`). ECO 2's views are built and checked on run 031's database too.
+Open for 1.1: ECO 2's routing and sign-off, the own skew limit at SS, the hold-cell target, and a `make signoff` of
+all three levels on one commit.
 
 ## Release 1.0
 
@@ -131,10 +133,10 @@ unless another run is named. Slack is the worst of the sign-off timing reports o
 | `rtl/` | Verilog of the slice, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `tests/unit/` | unit tests of the arithmetic, the lanes, the ring, a core smoke test, the incremental route's violation sorting and its deck judgement of corner markers |
+| `tests/unit/` | unit tests of the arithmetic, the lanes, the ring, a core smoke test, the incremental route's violation sorting and the deck judgement of corner markers |
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's own |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, `config.mk`, and the repair ECO's incremental routing with its KLayout deck judgement (`eco_route.py`, `eco_deck.py`) |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan flush, four-state reset, clock skew), CI and the full sign-off |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, `config.mk`, and the repair ECO's incremental routing (`eco_route.py`) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan flush, four-state reset, clock skew), CI, the full sign-off, and the KLayout deck's judgement of router corner markers on clips (`eco_deck.py`) |
 | `eco/` | ECO 1 and ECO 2 as patches to the RTL, model and bench, applied to copies under `build/` |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
