@@ -124,15 +124,16 @@ Failed-frame flag
 -----------------
 
 ``fec_slice_eco2`` adds a sticky flag on the ring clock as ``STATUS`` bit 4. A read of ``STATUS`` returns 1 when at
-least one frame has left the output pass failing since the previous read of ``STATUS`` was served. The flag follows
-the ring-side copy of the failed-frame sequence in bits 3:2. It is set at the end of the first ring cycle in which
-bits 3:2 hold a nonzero value that differs from their value in the cycle before, so bit 4 rises one ring cycle after
-bits 3:2 step, and a failing frame is reported within the status delay given under Crossings.
+least one frame has left the output pass failing since the previous read of ``STATUS`` was served. Each failing
+frame crosses to the ring side as an event carried by the status transfer that also brings its count to
+``FRAMES_FAILED``. The flag is set at the end of the ring cycle after that transfer is captured, so bit 4 rises one
+ring cycle after bits 3:2 and the counters show the frame, within one ring cycle more than the counters' bound
+under Crossings.
 
 =====================================================  ========================================================
 event                                                  flag
 =====================================================  ========================================================
-bits 3:2 step to a nonzero value                       set at the end of the first ring cycle that shows the step
+status transfer captured that carries a failing frame  set at the end of the next ring cycle
 read of ``STATUS`` served                              cleared, the read returns the flag as it was
 write to ``STATUS``, read of any other register        no effect
 bits 3:2 return to 0 after a DSP reset                 no effect
@@ -141,11 +142,11 @@ counter clear                                          no effect
 ``ring_rst_n``                                         cleared, reset value 0
 =====================================================  ========================================================
 
-The flag reports failures that reach the ring side while its node is ready. A step that arrives while the ring node
-is in reset or not yet ready waits in the status handshake and sets the flag once the node is ready. A frame that
-leaves failing less than a status transfer (about 40 ns) before a DSP reset can be lost, together with its count,
-because the reset clears the sequence before the ring side has seen it. ``ID`` reads the same in all three
-revisions.
+Failing frames that end while the ring node is in reset or not yet ready wait on the DSP side, however many there
+are, and set the flag with the first status transfer after the node is ready. A failing frame that no transfer has
+carried when ``dsp_rst_n`` is asserted is lost, together with its count. That is a frame that left failing less
+than a status transfer before the reset, or one that ended while the ring node was in reset or not ready. ``ID``
+reads the same in all three revisions.
 
 Crossings
 ---------

@@ -358,14 +358,20 @@ now also compares the 9-bit count register beside it in ``row_datapath``. It add
 limit as ``FLIP_COLUMN_LIMIT``, and ``flip_column_limit=None`` decodes as the base design.
 
 ECO 2 adds a sticky flag in ``ring_node``, on ``ring_clk``, that reports a frame which left the output pass with a
-component still failing. It is ``STATUS`` bit 4 of ``fec_slice_eco2`` and is specified in :doc:`interface`. It is set
-when the ring-side copy of the failed-frame sequence (``STATUS`` bits 3:2) changes to a nonzero value, cleared when a
-read of ``STATUS`` is served, and a set wins over a clear in the same cycle. The sequence is used instead of the
-failed-frame counter because a counter clear can return the counter to the value the ring side last saw, so a
-failure between two transfers would go unseen. The sequence is not touched by counter clear and is zero only after
-a DSP reset, which is not a failure. Frames leave at least 1,184 cycles apart, far longer than a status transfer, so
-the sequence never steps twice between two transfers. The flag needs no new crossing. It adds three flip-flops on
-``ring_clk`` (the flag and the two bits of the sequence seen in the previous cycle) and about 15 cells.
+component still failing. It is ``STATUS`` bit 4 of ``fec_slice_eco2`` and is specified in :doc:`interface`. Each
+failure crosses the status handshake as an event. ``frame_control`` pulses ``failed_frame`` for one cycle with each
+frame that leaves failing, in the cycle that steps ``FRAMES_FAILED``. In ``ring_cdc`` the pulse sets
+``failed_pending`` on ``dsp_clk``, and each status load copies it into ``failed_held`` beside the held status word
+and clears it. A pulse in the cycle of a load stays pending for the next load, whose counters include the frame.
+The ring side captures ``failed_held`` into ``failed_word`` together with the status word, and ``status_captured``
+marks the ring cycle after each capture, so ``status_failed`` pulses once for each transfer that carries a failure.
+``ring_node`` sets ``failed_flag`` on that pulse and clears it when a read of ``STATUS`` is served, and a set wins
+over a clear in the same cycle. ``failed_held`` is loaded only while the handshake is idle and is captured once the
+request has passed its synchronizer, like the held word, so it needs no synchronizer of its own. No value of the
+status word can stand in for the event: a counter clear can bring ``FRAMES_FAILED`` back to the value the ring side
+last saw, and the 2-bit failed-frame sequence comes back to its value after three failures while a ring reset holds
+every transfer back. The change adds two flip-flops on ``dsp_clk`` (``failed_pending`` and ``failed_held``) and
+three on ``ring_clk`` (``failed_word``, ``status_captured`` and ``failed_flag``).
 
 Each revision's testbench holds cases from the changed model, and each was run against the RTL without its change,
 where they fail:

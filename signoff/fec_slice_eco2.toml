@@ -94,8 +94,8 @@ reason = "request and acknowledge of the four-phase control and status transfers
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_cdc.control_held", "u_ring_cdc.status_held"]
-reason = "held words, loaded only while the handshake is idle and captured once the request has passed its synchronizer"
+from = ["u_ring_cdc.control_held", "u_ring_cdc.status_held", "u_ring_cdc.failed_held"]
+reason = "held words and the failed-frame event beside the status word, loaded only while the handshake is idle and captured once the request has passed its synchronizer"
 
 [power]
 mode = "func"
@@ -105,8 +105,8 @@ workload = "test=workload"
 [frozen]
 start = "build/fec_slice_eco1/eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ring_node.failed_flag*", "u_ring_node.sequence_seen*"]
-reason = "the failed-frame flag and the sequence it last saw are three new flops on ring_clk, which join an existing leaf of the ring clock tree and scan chain 15"
+except = ["u_ring_node.failed_flag*", "u_ring_cdc.failed_pending*", "u_ring_cdc.failed_held*", "u_ring_cdc.failed_word*", "u_ring_cdc.status_captured*"]
+reason = "the failed-frame event and flag add five flops: failed_pending and failed_held on dsp_clk, which join existing dsp_clk leaves and scan chains, and failed_word, status_captured and failed_flag on ring_clk, which join an existing ring_clk leaf and scan chain 15"
 
 # ECO budget
 [[goal]]
