@@ -17,6 +17,11 @@ clock          period           source
 scan shift     10 ns            the tester clock on both clock ports, with ``scan_en`` high
 =============  ===============  ===================================================================
 
+Either clock can run slower than rated. The crossings hold while the ``ring_clk`` period stays under 6.6
+``dsp_clk`` periods (6.2 ns at the rated ``dsp_clk``) and the ``dsp_clk`` period under two ``ring_clk`` periods,
+because each side's first load after its reset must come after the last capture and acknowledge that the other side
+can still make of a request cut short by that reset.
+
 The block is timed with a setup uncertainty of 28 ps on ``dsp_clk`` and 120 ps on ``ring_clk``, and a hold
 uncertainty of 8 ps on both, at SS 0.63 V 100 C for setup and at FF for hold, with 5% on-chip variation on cells and
 nets. The chip's clock tree must deliver ``dsp_clk`` with a slew and skew that these margins cover. The port budgets

@@ -26,8 +26,9 @@ port                   dir    width      clock   function
 ``ring_in_*``          in     44         ring    ring word from the previous node
 ``ring_out_*``         out    44         ring    ring word to the next node
 ``scan_en``            in     1          both    scan shift enable, 0 in functional mode
-``scan_in``            in     16         both    scan chain inputs (chain 15 is on ``ring_clk``)
-``scan_out``           out    16         both    scan chain outputs
+``scan_in``            in     16         both    scan chain inputs (chain 15 is on ``ring_clk``), ignored while
+                                                  ``scan_en`` is 0
+``scan_out``           out    16         both    scan chain outputs, no function while ``scan_en`` is 0
 =====================  =====  =========  ======  ===================================================
 
 The ring word has the fields ``valid``, ``write``, ``done``, ``hop[4:0]``, ``addr[3:0]`` and ``data[31:0]``, as
@@ -78,7 +79,8 @@ Register ring
 -------------
 
 Every node registers the word once, so a node adds one ring cycle. A node serves a valid word whose ``hop`` is zero
-and ``done`` is clear: it sets ``done`` and, on a read, puts the register in ``data``. It passes every other valid
+and ``done`` is clear: it sets ``done`` and, on a read, puts the register in ``data``, and leaves ``hop`` at 0 and
+every other field as it came. It passes every other valid
 word with ``hop`` decreased by one (modulo 32) and all else unchanged. An invalid word leaves as all zeros. A word
 that no node serves comes back with ``done`` clear.
 
@@ -107,13 +109,14 @@ addr     name                    access  reset         content
 0x8-0xF  reserved                RO      0             reads 0
 =======  ======================  ======  ============  =======================================================
 
-``STATUS`` bit 0 is 1 while the decoder is in reset or not yet ready. Bit 1 is the soft-aided setting held on the
-DSP side. Bits 3:2 are the failed-frame sequence, which is 0 after a DSP reset and then steps 1, 2, 3, 1, 2, 3 with
+``STATUS`` bit 0 is 1 while the decoder is in reset or not yet ready. Bit 1 is the DSP side's copy of ``CONTROL``
+bit 0. Bits 3:2 are the failed-frame sequence, which is 0 after a DSP reset and then steps 1, 2, 3, 1, 2, 3 with
 each frame that leaves failing, and which counter clear does not touch. In ``fec_slice_eco2`` bit 4 is the
 failed-frame flag described below, and in ``fec_slice`` and ``fec_slice_eco1`` it reads 0. The other bits read 0.
-The four counters are 32 bits wide and wrap. ``FRAMES_DECODED``, ``FRAMES_FAILED`` and ``CORRECTIONS`` step once for
-each frame, in the cycle after its output pass, so a read never shows part of a frame. ``FRAMING_ERRORS`` steps as
-the errors occur.
+The four counters are 32 bits wide and wrap. ``FRAMES_DECODED``, ``FRAMES_FAILED``, ``CORRECTIONS`` and
+``LAST_COUNTS`` change once for each frame, at the end of the cycle after its output pass, so a read never shows
+part of a frame. The last cycle of the output pass comes 18 cycles after the cycle of ``out_eof``, and the new
+values are seen from the second cycle after it. ``FRAMING_ERRORS`` steps as the errors occur.
 
 Writing 1 to ``CONTROL`` bit 1 requests a counter clear. The bit reads 1 from that write until the DSP side has
 acknowledged a transfer that carried it. The DSP side clears the four counters and ``LAST_COUNTS`` once for each
@@ -154,8 +157,28 @@ Crossings
 Configuration and status cross between the clocks continuously, each as a held word with a four-phase request and
 acknowledge handshake. The source loads its held word only while its request and the synchronized acknowledge are
 low and its domain is ready, raises the request, and starts the next transfer as soon as the acknowledge has fallen.
-The destination captures the word when the synchronized request rises. A transfer takes about 20 ns, so a register
-read reflects the DSP side as it was at most about 40 ns earlier.
+The destination captures the word when the synchronized request rises, and a whole four-phase loop takes at most
+6 cycles of each clock. The bounds below count the two-flop synchronizers as taking their input at the first edge
+after it changes, and each read at its serving edge. At the rated clocks 9 ring cycles plus 7 DSP cycles are about
+43 ns.
+
+=================================================  ==================================================================
+what                                               bound
+=================================================  ==================================================================
+a read of ``STATUS`` bits 3:1, a counter or        the DSP side as it was at most 9 ring cycles plus 7 DSP cycles
+``LAST_COUNTS``                                    earlier
+``STATUS`` bit 0                                   follows the DSP side's reset and ready state within 1 DSP cycle
+                                                   plus 3 ring cycles
+a ``CONTROL`` write                                in the DSP copy within 6 ring cycles plus 9 DSP cycles
+``CONTROL`` bit 1                                  back to 0 within 9 ring cycles plus 9 DSP cycles of the last
+                                                   clear written
+after ``dsp_rst_n``                                the DSP side takes ``CONTROL`` again in its first ready cycle at
+                                                   the rated clocks, so ``STATUS`` bit 1 shows the default only
+                                                   until the next status transfer
+after ``ring_rst_n``                               until 6 ring cycles plus 6 DSP cycles after the node is ready, a
+                                                   read can return the status as it was when ``ring_rst_n`` was
+                                                   asserted
+=================================================  ==================================================================
 
 The DSP side applies the soft-aided setting at the next decode start, and it takes the ``CONTROL`` register again
 after its own reset. ``STATUS`` bit 0 has its own synchronizer and does not wait for a transfer.
@@ -189,8 +212,9 @@ reset           effect
                 transfer. The ring side keeps its last copy of the status, and ``STATUS`` bit 0 reads 1.
 ``ring_rst_n``  Clears the ring node and returns ``CONTROL`` to 0x0000_0001, which the decoder takes at its
                 next decode start. It keeps the ring-side copy of the status and leaves the DSP counters
-                alone, because no clear is pending after the reset. In ``fec_slice_eco2`` it clears the
-                failed-frame flag.
+                alone, because no clear is pending after the reset. A clear already carried by a transfer when
+                ``ring_rst_n`` is asserted may or may not be performed. In ``fec_slice_eco2`` it clears
+                the failed-frame flag.
 ==============  ========================================================================================
 
 Let cycle 0 be the first cycle at whose end the reset input is sampled high.

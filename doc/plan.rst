@@ -92,6 +92,7 @@ The lane term for row ``r`` is ``(alpha^r, alpha^(3r), 1)`` for ``r < 255`` and 
 number of corrections counted for a frame is the sum of the error positions returned by rows and columns that
 decode, plus one for each soft-aided flip. Positions are counted when a decoder returns them, so the corrections of the
 third column pass count although they are applied in the output pass, and a miscorrection counts like any other.
+The output pass counts no corrections.
 The failed-row count of the last row pass (over all 256 rows) and the failed-column count of
 the last column pass are published with the frame.
 
