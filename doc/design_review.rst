@@ -110,10 +110,11 @@ the ECO cell counts held.
      - ECO 2's flag watches the failed-frame counter, which a counter clear can move back to the value the ring
        side last saw, so a failing frame goes unseen.
      - serious
-     - ``STATUS`` bits 3:2 carry a failed-frame sequence that counter clear does not touch, and ECO 2 sets its flag
-       when the ring-side copy changes to a nonzero value.
+     - ECO 2 carries each failing frame across the status handshake as an event beside the status word, which
+       counter clear does not touch, and sets its flag when a captured transfer carries one.
      - bench ``lanes`` (four failing frames step the sequence 1, 2, 3, 1), ``fec_slice_eco2`` bench run
-       ``failed_flag`` (counter clear between frame end and read)
+       ``failed_flag`` (counter clear between frame end and read, three and six failing frames during one ring
+       reset), ``make eco2-test`` (``run_ring.sh``, one to six failing frames during one ring reset)
    * - 16
      - A DSP reset during a status transfer lets the DSP side reload the held word while the ring side captures
        it, so the ring side keeps a mixed word.

@@ -389,8 +389,11 @@ ECO 1     set ``flip_limit`` in bench run ``targeted``: counts of exactly 8 and 
 ECO 2     bench run ``failed_flag``: one failing frame then two reads, two failing frames between reads, a
           clean frame, a counter clear between the frame's end and the read and a clear alone, reads in every
           ring cycle across a failing frame's end, each reset alone with the flag set and a read in the first
-          cycle after it ends, and a ring reset across a failing frame's end. Every other run judges bit 4 at each
-          ``STATUS`` read. Unit test ``run_ring.sh`` follows the flag through random status and both resets.
+          cycle after it ends, a ring reset across a failing frame's end, and three and then six failing frames
+          (three errors in every row and column) during one ring reset, each followed by ``FRAMES_FAILED`` and two
+          ``STATUS`` reads that must return bit 4 as 1 and then 0. Every other run judges bit 4 at each ``STATUS``
+          read. Unit test ``run_ring.sh`` follows the flag through random status and both resets, and sends one to
+          six failing frames during one ring reset, and three with the last after the release.
 ========  ===================================================================================================
 
 The flip limit holds back every flip of the square frames, which were the frames that made the flip selection

@@ -26,12 +26,15 @@ flow_start=$(date +%s)
 flow_pid=$!
 
 # Start the ECO revisions beside them
-# Each revision's patched copy runs its bench, and its resynthesized netlist
-# gets the early sign-off checks. The results are collected at the end.
+# Each revision's patched copy runs its model and unit tests and its bench,
+# and its resynthesized netlist gets the early sign-off checks. The results
+# are collected at the end.
 revisions() {
   local revision
   local status=0
   for revision in eco1 eco2; do
+    echo "ci: $revision model and unit tests"
+    make "$revision-test" || status=1
     echo "ci: $revision bench"
     make "$revision-bench" || status=1
     echo "ci: $revision synthesis and early checks"

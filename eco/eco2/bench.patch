@@ -1,8 +1,39 @@
+diff --git a/design.json b/design.json
+index 198201f..919b998 100644
+--- a/design.json
++++ b/design.json
+@@ -64,7 +64,8 @@
+       "+test=latency",
+       "+test=lanes",
+       "+test=targeted",
+-      "+test=clear_timing"
++      "+test=clear_timing",
++      "+test=failed_flag"
+     ]
+   },
+   "spec": "doc/interface.rst",
 diff --git a/tb/fec_slice_tb.sv b/tb/fec_slice_tb.sv
-index 4191f39..d3b40aa 100644
+index 4191f39..053f617 100644
 --- a/tb/fec_slice_tb.sv
 +++ b/tb/fec_slice_tb.sv
-@@ -189,6 +189,20 @@ module fec_slice_tb;
+@@ -14,7 +14,7 @@ module fec_slice_tb;
+   localparam int SET_FLIP_SELECT = 7;
+   localparam int SETS = 8;
+   localparam int FRAMES = 37;
+-  localparam int BUILT = 9;
++  localparam int BUILT = 10;
+   localparam int TABLE_FRAMES = FRAMES + BUILT;
+   localparam int BEATS = 1024;
+   localparam int ROWS = 239;
+@@ -113,6 +113,7 @@ module fec_slice_tb;
+   localparam int BUILT_DOUBLE_FOURTH = 6;
+   localparam int BUILT_PAIR_ON = 7;
+   localparam int BUILT_PAIR_OFF = 8;
++  localparam int BUILT_TRIPLES = 9;
+   logic [255:0] built_hard [0:255];
+   logic [511:0] built_rel [0:255];
+ 
+@@ -189,6 +190,20 @@ module fec_slice_tb;
    bit timed_armed [0:15];
    bit timed_done [0:15];
  
@@ -23,7 +54,36 @@ index 4191f39..d3b40aa 100644
    // Ring driver state
    int ring_reset_left;
    int ring_asserted;
-@@ -646,6 +660,8 @@ module fec_slice_tb;
+@@ -408,6 +423,18 @@ module fec_slice_tb;
+         end
+         result = (kind == BUILT_PAIR_ON) ? {32'd9, 32'd0} : {32'd0, 1'b1, 6'd0, 9'd3, 7'd0, 9'd3};
+       end
++
++      // Three errors in every row and every column, row r at columns r + 11, r + 94 and r + 187. No component
++      // of a distance-6 code decodes three errors, and 256 failed columns hold off every flip, so the frame
++      // leaves as it came with every row and column failing
++      BUILT_TRIPLES: begin
++        for (int r = 0; r < 256; r++) begin
++          built_error(r, r + 11);
++          built_error(r, r + 94);
++          built_error(r, r + 187);
++        end
++        result = {32'd0, 1'b1, 6'd0, 9'd256, 7'd0, 9'd256};
++      end
+       default: begin
+         fail($sformatf("no frame of kind %0d", kind));
+         result = '0;
+@@ -419,7 +446,8 @@ module fec_slice_tb;
+       for (int q = 0; q < 4; q++)
+         beat_table[slot * BEATS + 4 * r + q] = {built_rel[r][128 * q +: 128], built_hard[r][64 * q +: 64]};
+     for (int r = 0; r < ROWS; r++)
+-      row_table[slot * ROWS + r] = (kind == BUILT_ROW_ONLY || kind == BUILT_PAIR_OFF || kind == BUILT_SQUARES) ?
++      row_table[slot * ROWS + r] = (kind == BUILT_ROW_ONLY || kind == BUILT_PAIR_OFF || kind == BUILT_SQUARES ||
++                                    kind == BUILT_TRIPLES) ?
+                                    {1'b0, built_hard[r][238:0]} : '0;
+     result_table[slot] = result;
+   endtask
+@@ -646,6 +674,8 @@ module fec_slice_tb;
      if (result[31]) begin
        expected_failed++;
        expected_sequence = (expected_sequence == 2'd3) ? 2'd1 : expected_sequence + 2'd1;
@@ -32,7 +92,7 @@ index 4191f39..d3b40aa 100644
      end
      expected_last = last_counts_of(frame);
      left_frame[frames_out % QUEUE] = frame;
-@@ -754,7 +770,18 @@ module fec_slice_tb;
+@@ -754,7 +784,18 @@ module fec_slice_tb;
        ring_judge(last_word, seen);
      else if (last_kind == RING_DEAD && seen[43])
        fail("ring_out_valid high for a word sent while the ring node was in reset or not ready");
@@ -51,7 +111,7 @@ index 4191f39..d3b40aa 100644
        request_result[last_ticket % REQUESTS] = seen;
        request_done[last_ticket % REQUESTS] = 1'b1;
      end
-@@ -771,6 +798,7 @@ module fec_slice_tb;
+@@ -771,6 +812,7 @@ module fec_slice_tb;
          ring_asserted++;
        ring_rst_n = 1'b0;
        ring_reset_left--;
@@ -59,7 +119,7 @@ index 4191f39..d3b40aa 100644
        ring_ready = 1'b0;
        kind = (!ring_ready_once || ring_asserted <= 1) ? RING_VOID : RING_DEAD;
      end else begin
-@@ -808,6 +836,42 @@ module fec_slice_tb;
+@@ -808,6 +850,42 @@ module fec_slice_tb;
      last_timed = timed;
    end
  
@@ -102,7 +162,7 @@ index 4191f39..d3b40aa 100644
    // One node: serve hop 0 words not yet done, pass the rest with hop less one, zero invalid words
    task automatic ring_judge(input logic [43:0] sent, input logic [43:0] seen);
      logic [43:0] expected;
-@@ -923,6 +987,11 @@ module fec_slice_tb;
+@@ -923,6 +1001,11 @@ module fec_slice_tb;
      expected_last = '0;
      expected_sequence = 2'd0;
      check_epoch++;
@@ -114,7 +174,7 @@ index 4191f39..d3b40aa 100644
      note("dsp_rst_n asserted");
    endtask
  
-@@ -1633,6 +1702,221 @@ module fec_slice_tb;
+@@ -1633,6 +1716,268 @@ module fec_slice_tb;
      trials_judged++;
    endtask
  
@@ -185,11 +245,34 @@ index 4191f39..d3b40aa 100644
 +    flags_checked++;
 +  endtask
 +
++  // Hold ring_rst_n low while failing frames leave at the minimum spacing, then release it
++  task automatic ring_reset_across(input int frame, input int count);
++    longint start;
++    int left_before;
++    left_before = frames_out;
++    ring_reset_left = 1_000_000;
++    while (ring_rst_n)
++      @(negedge ring_clk);
++    note($sformatf("ring_rst_n held low for %0d failing frames", count));
++    start = next_cycle() + 16;
++    for (int index = 0; index < count; index++)
++      send_full(frame, start + index * SPACING);
++    while (frames_out < left_before + count)
++      @(negedge dsp_clk);
++    repeat (300) @(negedge dsp_clk);
++    ring_reset_left = 1;
++    while (!ring_rst_n)
++      @(negedge ring_clk);
++    note("ring_rst_n released");
++    ring_cycles(36);
++  endtask
++
 +  // Run: the failed-frame flag, cleared on read, against counter clears and each reset alone
 +  task automatic test_failed_flag;
 +    int failing;
 +    int clean;
 +    int row_only;
++    int triples;
 +    longint start;
 +    longint release_at;
 +    int ticket;
@@ -197,14 +280,17 @@ index 4191f39..d3b40aa 100644
 +    logic [31:0] data;
 +    bit flag;
 +    logic [1:0] old_sequence;
++    int reset_frames [0:1] = '{3, 6};
 +    failing = set_first(SET_DIRECTED) + 4;
 +    clean = set_first(SET_DIRECTED) + 5;
 +    row_only = FRAMES + BUILT_ROW_ONLY;
-+    watchdog_cycles = 40000;
++    triples = FRAMES + BUILT_TRIPLES;
++    watchdog_cycles = 52000;
 +    framing_checked = 1'b1;
 +    counters_by_run = 1'b1;
 +    flags_checked = 0;
 +    build_frame(BUILT_ROW_ONLY);
++    build_frame(BUILT_TRIPLES);
 +    if (!result_table[failing][31] || !result_table[row_only][31] || result_table[clean][31])
 +      fail("directed frames 4 and 5 and the row-only frame do not fail, pass and fail");
 +    power_up();
@@ -327,16 +413,37 @@ index 4191f39..d3b40aa 100644
 +    ring_cycles(30);
 +    expect_flag(1'b1, "after a ring reset across a failing frame's end");
 +    expect_flag(1'b0, "at the second read after the ring reset across a frame's end");
++    wait_frames_out(3000);
++
++    // Failing frames during one long ring reset, three and then six, so that the sequence comes back to its value
++    void'(post_write(ADDR_CONTROL, {30'd0, 1'b1, expected_soft}));
++    counters_cleared();
++    wait_clear_done({31'd0, expected_soft});
++    ring_cycles(30);
++    flag_frame(triples);
++    expect_register(ADDR_FRAMES_FAILED, 1, "FRAMES_FAILED after one frame with three errors per row and column");
++    expect_flag(1'b1, "after one frame with three errors per row and column");
++    expect_flag(1'b0, "at the second read before the long ring reset");
++    foreach (reset_frames[index]) begin
++      ring_reset_across(triples, reset_frames[index]);
++      expect_register(ADDR_FRAMES_FAILED, expected_failed,
++                      $sformatf("FRAMES_FAILED after %0d failing frames during a ring reset", reset_frames[index]));
++      expect_flag(1'b1, $sformatf("after %0d failing frames during a ring reset", reset_frames[index]));
++      expect_flag(1'b0, $sformatf("at the second read after %0d failing frames during a ring reset", reset_frames[index]));
++      note($sformatf("FRAMES_FAILED (%0d expected) and two STATUS reads judged after %0d failing frames during a ring reset",
++                     expected_failed, reset_frames[index]));
++      check_counters($sformatf("after %0d failing frames during a ring reset", reset_frames[index]));
++    end
 +
 +    wait_frames_out(3000);
-+    if (flags_checked != 20)
-+      fail($sformatf("%0d of 20 flag checks made", flags_checked));
++    if (flags_checked != 26)
++      fail($sformatf("%0d of 26 flag checks made", flags_checked));
 +  endtask
 +
    initial begin : main
      // Idle inputs, both resets asserted
      dsp_rst_n = 1'b0;
-@@ -1678,6 +1962,13 @@ module fec_slice_tb;
+@@ -1678,6 +2023,13 @@ module fec_slice_tb;
      corrections_loose = 1'b0;
      counters_by_run = 1'b0;
      next_alternate = -1;
@@ -350,7 +457,7 @@ index 4191f39..d3b40aa 100644
      check_epoch = 0;
      check_requested = 0;
      check_served = 0;
-@@ -1725,6 +2016,7 @@ module fec_slice_tb;
+@@ -1725,6 +2077,7 @@ module fec_slice_tb;
        "lanes": test_lanes();
        "targeted": test_targeted();
        "clear_timing": test_clear_timing();
@@ -358,7 +465,7 @@ index 4191f39..d3b40aa 100644
        default: fail($sformatf("unknown run %s", test_name));
      endcase
  
-@@ -1734,6 +2026,8 @@ module fec_slice_tb;
+@@ -1734,6 +2087,8 @@ module fec_slice_tb;
        fail("frames still expected at the output");
      note($sformatf("%0d frames out, %0d latencies judged, %0d frame counter checks (%0d with corrections)", frames_out,
                     latency_checked, checks_full + checks_partial, checks_full));
@@ -367,20 +474,6 @@ index 4191f39..d3b40aa 100644
      if (errors == 0)
        $display("BENCH PASS");
      $finish;
-diff --git a/design.json b/design.json
-index 198201f..919b998 100644
---- a/design.json
-+++ b/design.json
-@@ -64,7 +64,8 @@
-       "+test=latency",
-       "+test=lanes",
-       "+test=targeted",
--      "+test=clear_timing"
-+      "+test=clear_timing",
-+      "+test=failed_flag"
-     ]
-   },
-   "spec": "doc/interface.rst",
 diff --git a/tests/unit/core_smoke.v b/tests/unit/core_smoke.v
 index d4295f1..36c6f76 100644
 --- a/tests/unit/core_smoke.v
@@ -431,16 +524,79 @@ index d4295f1..36c6f76 100644
      $display("core_smoke: %0d passed, %0d failed", passed, failed);
      $finish;
 diff --git a/tests/unit/ring_tb.v b/tests/unit/ring_tb.v
-index 5e8d2bb..b194947 100644
+index 5e8d2bb..fbd45a7 100644
 --- a/tests/unit/ring_tb.v
 +++ b/tests/unit/ring_tb.v
-@@ -297,6 +297,15 @@ module ring_tb #(
+@@ -100,6 +100,8 @@ module ring_tb #(
+   wire         dsp_soft_enable;
+   wire         dsp_counter_clear;
+   wire [148:0] dsp_status;
++  wire         dsp_failed;
++  wire         status_failed;
+ 
+   reset_ready #(.READY_DELAY(DSP_DELAY)) u_dsp_reset (
+     .clk   (dsp_clk),
+@@ -136,6 +138,7 @@ module ring_tb #(
+     .clear_taken       (clear_taken),
+     .clear_busy        (clear_busy),
+     .status_word       (status_word),
++    .status_failed     (status_failed),
+     .decoder_not_ready (decoder_not_ready)
+   );
+ 
+@@ -146,6 +149,7 @@ module ring_tb #(
+     .dsp_soft_enable   (dsp_soft_enable),
+     .dsp_counter_clear (dsp_counter_clear),
+     .dsp_status        (dsp_status),
++    .dsp_failed        (dsp_failed),
+     .ring_clk          (ring_clk),
+     .ring_reset        (ring_reset),
+     .ring_ready        (ring_ready),
+@@ -154,6 +158,7 @@ module ring_tb #(
+     .clear_taken       (clear_taken),
+     .clear_busy        (clear_busy),
+     .status_word       (status_word),
++    .status_failed     (status_failed),
+     .decoder_not_ready (decoder_not_ready)
+   );
+ 
+@@ -174,6 +179,16 @@ module ring_tb #(
+   assign dsp_status = {dsp_soft_enable, dsp_sequence, dsp_last_rows, dsp_last_columns,
+                        dsp_framing_errors, dsp_corrections, dsp_frames_failed, dsp_frames_decoded};
+ 
++  // Pulse dsp_failed in the cycle whose end takes a poke that steps the sequence
++  // frame_control raises its pulse in the cycle at whose end FRAMES_FAILED and the sequence step,
++  // so a failure and its step cross in one status transfer. A poke to 0 or to the same sequence is no failure.
++  wire poke_pending = poke_seen != poke_toggle;
++
++  assign dsp_failed = poke_pending & (dsp_reset === 1'b0) & (poke_word[147:146] != 2'd0) &
++                      (poke_word[147:146] != dsp_sequence);
++
++  integer failures_stepped = 0;
++
+   always @(posedge dsp_clk) begin
+     poke_seen <= poke_toggle;
+     if (dsp_reset) begin
+@@ -188,6 +203,8 @@ module ring_tb #(
+       {dsp_sequence, dsp_last_rows, dsp_last_columns, dsp_framing_errors,
+        dsp_corrections, dsp_frames_failed, dsp_frames_decoded} <= poke_word;
+       poke_time <= $time;
++      if (dsp_failed)
++        failures_stepped = failures_stepped + 1;
+     end else if (dsp_counter_clear) begin
+       dsp_frames_decoded <= {31'd0, counting};
+       dsp_frames_failed  <= {31'd0, counting};
+@@ -297,6 +314,19 @@ module ring_tb #(
    reg [31:0] drive_control_data = 32'd0;
    reg        drive_status_read  = 1'b0;
  
 +  // Failed-frame flag model, stepped once a cycle from the last cycle's step, reset and STATUS read
++  // A held status word carries the failures stepped before its load, and its capture sets the flag
++  // one ring cycle later. Failures not yet loaded when the DSP side enters reset are lost.
 +  reg        model_flag         = 1'b0;
-+  reg [1:0]  flag_sequence_last = 2'bxx;
++  integer    failures_loaded    = 0;
++  integer    held_failures      = 0;
++  reg        capture_failure    = 1'b0;
 +  reg        flag_step_last     = 1'b0;
 +  reg        flag_reset_last    = 1'b0;
 +  reg        flag_read_last     = 1'b0;
@@ -450,7 +606,7 @@ index 5e8d2bb..b194947 100644
    // Clear accounting
    integer pending_clears   = 0;
    integer taken_clears     = 0;
-@@ -330,7 +339,7 @@ module ring_tb #(
+@@ -330,7 +360,7 @@ module ring_tb #(
        case (addr)
          4'h0:    register_value = BLOCK_ID;
          4'h1:    register_value = {30'd0, 1'b0, model_soft};
@@ -459,7 +615,7 @@ index 5e8d2bb..b194947 100644
          4'h3:    register_value = status_word[31:0];
          4'h4:    register_value = status_word[63:32];
          4'h5:    register_value = status_word[95:64];
-@@ -425,6 +434,19 @@ module ring_tb #(
+@@ -425,6 +455,19 @@ module ring_tb #(
      ring_in_addr  = word_addr;
      ring_in_data  = word_data;
  
@@ -470,16 +626,16 @@ index 5e8d2bb..b194947 100644
 +      model_flag = 1'b1;
 +    else if (flag_read_last)
 +      model_flag = 1'b0;
-+    flag_step_last     = (status_word[147:146] !== flag_sequence_last) && (status_word[147:146] !== 2'd0);
-+    flag_sequence_last = status_word[147:146];
-+    flag_reset_last    = ring_reset === 1'b1;
++    flag_step_last  = capture_failure;
++    capture_failure = (u_cdc.status_capture === 1'b1) && (held_failures != 0);
++    flag_reset_last = ring_reset === 1'b1;
 +    if (flag_step_last && !flag_reset_last && ring_known)
 +      flag_steps = flag_steps + 1;
 +
      // Predict its output
      if (ring_reset === 1'b1) begin
        ring_known = 1'b1;
-@@ -457,6 +479,9 @@ module ring_tb #(
+@@ -457,6 +500,9 @@ module ring_tb #(
      drive_control_write = serve && word_write && (word_addr == 4'h1);
      drive_control_data  = word_data;
      drive_status_read   = serve && !word_write && (word_addr >= 4'h2) && (word_addr <= 4'h7);
@@ -489,7 +645,44 @@ index 5e8d2bb..b194947 100644
      if (drive_control_write)
        model_soft = word_data[0];
  
-@@ -733,7 +758,11 @@ module ring_tb #(
+@@ -586,6 +632,17 @@ module ring_tb #(
+     end
+   end
+ 
++  // Follow failures into the held status word
++  // Sample at the falling edge, where the load enable for the next rising edge has settled.
++  always @(negedge dsp_clk) begin
++    if (dsp_reset === 1'b1) begin
++      failures_loaded = failures_stepped;
++    end else if (u_cdc.status_load === 1'b1) begin
++      held_failures   = failures_stepped - failures_loaded;
++      failures_loaded = failures_stepped;
++    end
++  end
++
+   // Catch unknown DSP side outputs once the DSP domain has been reset
+   always @(negedge dsp_clk) begin
+     if (dsp_known)
+@@ -699,6 +756,18 @@ module ring_tb #(
+     end
+   endtask
+ 
++  // Step the DSP side by one failing frame
++  task dsp_failed_frame;
++    reg [147:0] word;
++    begin
++      word = dsp_status[147:0];
++      word[147:146] = (word[147:146] == 2'd3) ? 2'd1 : word[147:146] + 2'd1;
++      word[63:32]   = word[63:32] + 32'd1;
++      word[31:0]    = word[31:0] + 32'd1;
++      dsp_poke(word);
++    end
++  endtask
++
+   task set_counting(input value);
+     begin
+       @(negedge dsp_clk);
+@@ -733,7 +802,11 @@ module ring_tb #(
            7:       want = {7'd0, dsp_expected[145:137], 7'd0, dsp_expected[136:128]};
            default: want = 32'd0;
          endcase
@@ -502,17 +695,23 @@ index 5e8d2bb..b194947 100644
        end
        check_true("DSP soft setting follows CONTROL", dsp_soft_enable === model_soft);
      end
-@@ -775,6 +804,9 @@ module ring_tb #(
+@@ -775,6 +848,15 @@ module ring_tb #(
    reg [31:0] before_decoded;
    reg        soft_first;
    integer reads_checked;
 +  reg [1:0] flag_sequence;
 +  integer flag_first;
 +  integer flag_step_read;
++  integer failures_in_reset;
++  integer failure_index;
++  reg     late_failure;
++  reg [1:0] sequence_after;
++  reg [31:0] failed_after;
++  reg [31:0] status_first;
  
    initial begin
      if (!$value$plusargs("seed=%d", seed))
-@@ -902,6 +934,116 @@ module ring_tb #(
+@@ -902,6 +984,185 @@ module ring_tb #(
      $display("ring: %0d counter reads while counting, %0d met a status capture", reads_checked,
               read_capture_collisions);
  
@@ -626,10 +825,79 @@ index 5e8d2bb..b194947 100644
 +    settle;
 +    check_registers("register after DSP reset with the flag set");
 +
++    // Failing frames during one ring reset: the flag is set once the node is ready, whatever the sequence reads
++    // Passes 1 to 6 hold every failure inside the reset. Pass 7 sends its third failure after the release,
++    // while the node is not yet ready.
++    $display("ring: failing frames during one ring reset");
++    for (step = 1; step <= 7; step = step + 1) begin
++      failures_in_reset = (step == 7) ? 3 : step;
++      late_failure      = step == 7;
++
++      // Start from one failing frame, reported and read
++      dsp_poke(148'd0);
++      settle;
++      ring_read(4'h2);
++      dsp_failed_frame;
++      settle;
++      ring_read(4'h2);
++      check_value("STATUS bits 4:2 after one failing frame", read_result & 32'h1C, 32'h14);
++      ring_read(4'h2);
++      check_value("STATUS bits 4:2 at the second read after one failing frame", read_result & 32'h1C, 32'h04);
++
++      // Hold the ring node in reset across the failures
++      @(negedge ring_clk);
++      ring_rst_n = 1'b0;
++      while (ring_low_edges < 4)
++        @(negedge ring_clk);
++      for (failure_index = 0; failure_index < failures_in_reset - late_failure; failure_index = failure_index + 1) begin
++        dsp_failed_frame;
++        ring_cycles(8);
++      end
++      ring_cycles(20);
++      check_true("ring node in reset while the failures arrive", ring_reset === 1'b1);
++
++      // Release it, with the late failure before the node is ready
++      @(negedge ring_clk);
++      ring_rst_n = 1'b1;
++      if (late_failure) begin
++        while (ring_index != 2) begin
++          @(posedge ring_clk);
++          #1;
++        end
++        dsp_failed_frame;
++        check_true("late failure sent while the ring node is not ready", ring_ready === 1'b0);
++      end
++      while (ring_index < 36) begin
++        @(posedge ring_clk);
++        #1;
++      end
++
++      // Read FRAMES_FAILED, then STATUS twice
++      sequence_after = (failures_in_reset % 3) + 1;
++      ring_read(4'h4);
++      failed_after = read_result;
++      check_value("FRAMES_FAILED after failing frames during a ring reset", failed_after, failures_in_reset + 1);
++      ring_read(4'h2);
++      status_first = read_result;
++      check_value("STATUS bits 4:2 after failing frames during a ring reset", status_first & 32'h1C,
++                  {27'd1, sequence_after, 2'd0});
++      ring_read(4'h2);
++      check_value("STATUS bits 4:2 at the second read after the ring reset", read_result & 32'h1C,
++                  {27'd0, sequence_after, 2'd0});
++      if (late_failure)
++        $display("ring: %0d failing frames around a ring reset, the last before ready: FRAMES_FAILED %0d, STATUS 0x%02h then 0x%02h",
++                 failures_in_reset, failed_after, status_first[7:0], read_result[7:0]);
++      else
++        $display("ring: %0d failing frames during a ring reset: FRAMES_FAILED %0d, STATUS 0x%02h then 0x%02h",
++                 failures_in_reset, failed_after, status_first[7:0], read_result[7:0]);
++      resync_accounting;
++      check_registers("register after failing frames during a ring reset");
++    end
++
      // Counter clear with the DSP side idle
      $display("ring: counter clear, DSP side idle");
      dsp_poke({2'd2, 9'd200, 9'd100, 32'd77, 32'd66, 32'd55, 32'd44});
-@@ -1155,6 +1297,8 @@ module ring_tb #(
+@@ -1155,6 +1416,8 @@ module ring_tb #(
      check_true("DSP reset met a synchronized status request", dsp_reset_in_capture > 0);
      check_true("write met a control load", write_load_collisions > 0);
      check_true("no handshake stall", stalls == 0);
