@@ -94,7 +94,11 @@ def plan_reroutes(details, round_nets, signal_names, blocked=()):
     that corner. A corner that comes back although it was blocked (blocked
     lists the corners blocked so far) is one that the routed net cannot
     leave, where its pin lies (ECO 2 of run 031): then all its signal nets are
-    routed again. Every other violation has all its signal nets routed again.
+    routed again. The router also passes some corners between two nets that it
+    routed in the same round, and routing both again brings the same corner
+    back (ECO 2 of run 032, three rounds): of such a pair only the net whose
+    name sorts last is routed again, the other is held, and the box is
+    blocked. Every other violation has all its signal nets routed again.
 
     Returns the set of signal nets to route again and the list of
     (layer, box in um) to block.
@@ -107,10 +111,16 @@ def plan_reroutes(details, round_nets, signal_names, blocked=()):
         moved = named & set(round_nets)
         others = {unescape(name) for name in detail["nets"]} - {unescape(name) for name in moved}
         again = detail["bbox"] is not None and (detail["layer"], tuple(detail["bbox"])) in known
-        if detail["type"] == CORNER_SPACING and moved and (others or detail["insts"]) and not again:
+        corner = detail["type"] == CORNER_SPACING and moved and not again
+        if corner and (others or detail["insts"]):
             if detail["layer"] is None or detail["bbox"] is None:
                 raise ValueError(f"a corner-spacing violation without a box: {detail}")
             nets |= moved
+            blocks.append((detail["layer"], list(detail["bbox"])))
+        elif corner and len({unescape(name) for name in moved}) > 1:
+            if detail["layer"] is None or detail["bbox"] is None:
+                raise ValueError(f"a corner-spacing violation without a box: {detail}")
+            nets.add(max(moved, key=unescape))
             blocks.append((detail["layer"], list(detail["bbox"])))
         else:
             nets |= named

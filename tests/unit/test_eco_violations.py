@@ -140,8 +140,25 @@ class PlanReroutes(unittest.TestCase):
         self.assertEqual(blocks, [("M2", [5.0, 6.0, 5.018, 6.003])])
 
     def test_both_routed_this_round(self):
-        # The router saw both nets, so neither side is held: both move, nothing is blocked.
+        # Both nets were routed in this round: the one that sorts last moves, the other is held, the box is blocked.
         nets, blocks = plan_reroutes(self.details[:1], {"new_net", "held[3]"}, CORNER_SIGNALS)
+        self.assertEqual(nets, {"new_net"})
+        self.assertEqual(blocks, [("M3", [81.522, 140.909, 81.54, 140.912])])
+
+    def test_pair_of_round_nets_from_the_check(self):
+        # The pair that came back in three rounds of ECO 2's route, with the escaped names of the report.
+        lines = [r"violation type: Corner Spacing",
+                 r"	srcs: net:net8598 net:net8597",
+                 r"	bbox = (123.6780, 169.1150) - (123.6960, 169.1230) on Layer M3"]
+        details = read_violation_details(lines)
+        nets, blocks = plan_reroutes(details, {"net8597", "net8598"}, {"net8597", "net8598"})
+        self.assertEqual(nets, {"net8598"})
+        self.assertEqual(blocks, [("M3", [123.678, 169.115, 123.696, 169.123])])
+
+    def test_pair_of_round_nets_back_after_block(self):
+        # The blocked corner comes back: both nets move, nothing is blocked again.
+        nets, blocks = plan_reroutes(self.details[:1], {"new_net", "held[3]"}, CORNER_SIGNALS,
+                                     [("M3", [81.522, 140.909, 81.54, 140.912])])
         self.assertEqual(nets, {"new_net", "held[3]"})
         self.assertEqual(blocks, [])
 
