@@ -141,8 +141,9 @@ of each output pin in the model is the block's own net on that pin.
 
 The model writer sets the derates and the clock uncertainty aside, so the arcs carry no on-chip variation. You apply
 your own derates and uncertainty at the chip, as sign-off does to the block (5% early and late, 28 ps and 8 ps on
-``dsp_clk``). Each output carries only the latest clock-to-output. The earliest one can be sooner (by up to 18 ps
-at SS in the trial below), so a hold check at the chip that reads the model is optimistic by that much. You close hold
+``dsp_clk``). Each output carries only the latest clock-to-output. The earliest one is sooner, by up to 25.0 ps
+at SS, 17.0 ps at TT and 12.7 ps at FF in the delivered views, so a hold check at the chip that reads the model is
+optimistic by that much. You close hold
 across the boundary with flat timing, using ``fec_slice.v``, the SPEF and ``fec_slice_func.sdc``.
 
 The resets are bounded inside the block by a maximum delay of one period of their clock and have no hold check. The
@@ -205,41 +206,24 @@ SS model written from ``fec_slice_func.sdc``, with port drivers    1,623 arcs fa
 Check results
 -------------
 
-The views of both delivered levels were built and checked by ``make check-views`` in clean checkouts, with
-``build/`` linked to the build folder that holds the levels' databases: the base in a checkout of commit a8d3c84 on
-run 019's repaired database, signed off in run 021 (2,350 s for views and check), and ``fec_slice_eco2`` in a
-checkout of commit 9794a40 with ``LEVEL=fec_slice_eco2 VIEWS_SOURCE_TARGET=`` on the database that run 022 built
-(2,124 s); the empty target takes that database as built instead of checking the revision's stages again. Both used
-extracted parasitics. For both levels, the LEF abstract matched all 563 pins and 595 pin shapes, with obstructions on
-13 layers and the keep-out open on M1 to M4 and the four Vt implant layers. At each corner 1,632 arcs (512 setup,
-508 hold, 604 clock-to-output, 8 clock tree paths) agreed with flat timing within 0.002 ps, and no port path started
-or ended at an SRAM. The views of runs 014, 017 and 020, before the base's second repair pass and ECO 2's rebuilds,
-gave the same figures. Each Liberty model was written in a session with only its corner loaded.
+The delivered views of release 1.1 were built and checked by ``make check-views`` on the signed-off databases of
+run 032, the base's and ``fec_slice_eco2``'s, with extracted parasitics. Each Liberty model was written in a
+session with only its corner loaded. For both levels the LEF abstract matched all 563 pins and 595 pin shapes, with
+obstructions on 13 layers and the keep-out open on M1 to M4 and the four Vt implant layers. At each corner 1,632
+arcs (512 setup, 508 hold, 604 clock-to-output, 8 clock tree paths) agreed with flat timing, and no port path
+started or ended at an SRAM.
 
 ==========================================  ==================  ==================  ==================
 figure, both levels                         SS                  TT                  FF
 ==========================================  ==================  ==================  ==================
-largest difference, model against flat      0.001 ps            0.002 ps            0.001 ps
-at 3 fF, ``scan_out``, largest              -6.9 ps             -7.2 ps             -7.3 ps
-``scan_out`` bits beyond 2.0 ps at 3 fF     8                   7                   8
-earliest clock-to-output, sooner by         19.6 ps             13.4 ps             9.8 ps
+largest difference, model against flat      0.001 ps            0.001 ps            0.002 ps
+at 3 fF, ``scan_out``, largest              -6.9 ps             -7.1 ps             -7.3 ps
+``scan_out`` bits beyond 2.0 ps at 3 fF     7                   7                   8
+earliest clock-to-output, sooner by         25.0 ps             17.0 ps             12.7 ps
 ==========================================  ==================  ==================  ==================
 
-The figures of the two levels agree within 0.001 ps on these rows, and the table gives the larger. At 3 fF the functional outputs
-stayed within the 2.0 ps tolerance. Most of each level's time went to the flat timing of each corner.
-
-Release 1.1's base (run 031's repaired database, signed off in run 031) was built and checked by ``make
-check-views`` in the project's checkout with commit 3d5afc2's flow, which built that database (1,211 s for views and
-check). The LEF abstract again matched all 563 pins and 595 shapes, the 1,632 arcs of each corner agreed with flat
-timing within 0.002 ps, and no port path started or ended at an SRAM. At 3 fF ``scan_out`` differed by up to -6.9 /
--7.1 / -7.3 ps at SS / TT / FF (7, 7 and 8 bits beyond 2.0 ps), and the earliest clock-to-output of a functional
-output was sooner than the model's by 25.0 / 17.0 / 12.7 ps, against 19.6 / 13.4 / 9.8 ps for release 1.0; the
-cause of that difference, on the one shared tree with its lower insertion delay, has not been traced.
-``fec_slice_eco2`` of release 1.1 (run 031's database) was checked the same way with ``make check-views
-LEVEL=fec_slice_eco2 VIEWS_SOURCE_TARGET=`` (1,098 s), with the same figures.
-
-A trial on run 012's routed and finished database before its repair ECO (``make check-views VIEWS_STEM=final
-VIEWS_SOURCE_TARGET=``) gave the same figures.
+The two levels' figures agree within 0.001 ps, and the table gives the larger. At 3 fF the functional outputs
+stayed within the 2.0 ps tolerance.
 
 The earlier figures below come from a trial on the clock tree database
 (``6_cts.odb``) of the flow at this revision, with wires estimated from placement (``VIEWS_PARASITICS=estimated``) and a GDS

@@ -316,7 +316,9 @@ line end, and routing both nets of each again made as many new ones as it cleare
 So for a corner-spacing violation between a net routed in the round and a held one, only the routed net goes back
 to the router, and the violation's box is blocked on its layer for the later rounds (the blockages exist only while
 the router runs); a blocked corner that comes back is one the routed net cannot leave, and then both nets are
-routed again. Every corner marker between nets counts, although the router's checker and the kit's deck read that rule
+routed again. The router also passes some corners between two nets that it routed in the same round, and lays them
+the same way when both go back (ECO 2 of run 032, three rounds), so of such a pair only the net whose name sorts
+last goes back and the corner is blocked. Every corner marker between nets counts, although the router's checker and the kit's deck read that rule
 differently (the checker takes the larger axis gap, the deck M2.S.6 and M3.S.6 the corner-to-corner distance with
 its own exemptions): sign-off's routing check reads the router's rules, and ECO 2 of run 031 failed it on five
 corner markers that the deck passed (``scripts/eco_deck.py`` tells the two apart on clips of a GDS). The router's own

@@ -8,53 +8,54 @@ rows. The block is implemented flat on ASAP7 with fourteen 256x128 SRAM macros.
 
 ![routed fec_slice](runs/fec_slice_route.png)
 
-The picture is release 1.1's signed-off base, `eco.odb` of run 031 (`make picture`): bit copies c2 and c0 back to
+The picture is release 1.1's signed-off base, `eco.odb` of run 032 (`make picture`): bit copies c2 and c0 back to
 back left of the lane array, c1 right of it, the reliability columns at both ends, and the keep-out west of centre.
 The horizontal bands over the macro columns are the M6 wires that cross them.
 
 ## Status
 
-**Release 1.1 is in progress: its base and ECO 1 are signed off, ECO 2 is not (sign-off's routing check failed on
-five corner-spacing markers); release 1.0 is the signed-off release of all three levels.** Release 1.1 rebuilds the `dsp_clk` tree with the RTL, outline, pins,
-macros, power grid and port budgets unchanged. Every register now sits one leaf driver below one shared tree: each
-clock gate is cloned per cluster of its registers and each cluster of free registers gets a leaf buffer, so gated
-and free registers share the tree down to its leaf nets (Clocks and power in `doc/plan.rst`, runs 024 to 026).
-Release 1.0 is commit 7d0bd2a and rebuilds with `git checkout 7d0bd2a && make signoff`.
+**Release 1.1: all three levels give SIGNOFF PASS in run 032, built from an empty build folder.** Release 1.1
+rebuilds the `dsp_clk` tree with the RTL, outline, pins, macros, power grid and port budgets unchanged. Every
+register sits one leaf driver below one shared tree: each clock gate is cloned per cluster of its registers and
+each cluster of free registers gets a leaf buffer, so gated and free registers share the tree down to its leaf nets
+(Clocks and power in `doc/plan.rst`, runs 024 to 026). ECO 2 now carries each failing frame across the status
+handshake as an event, so the failed-frame flag reports every failure, however many frames end while the ring node
+is in reset (`doc/plan.rst`, Late changes). Release 1.0 is commit 7d0bd2a and rebuilds with
+`git checkout 7d0bd2a && make signoff`.
 
-Run 031 ran `make signoff` on run 030's build folder, which run 030 had started empty; every stage through the
-sign-off extraction was up to date by the hashes of its inputs. The repair ECO's routing now sends back only the
-net routed in a round for a corner-spacing violation against held wiring, and blocks that corner for the later
-rounds (`doc/plan.rst`); the base's first pass then routed clean in four rounds where run 030's stalled. The base and ECO 1 figures below come from commit 3d5afc2's flow. ECO 2's
-route stage stopped on two faults of those rounds, fixed in commits 5726f24 and 2797084, and was resumed by hand
-from its last check; its later stages ran through make. Its sign-off then failed on five corner-spacing markers on
-M2 that the rounds had let stand because the kit's deck passes them: sign-off's routing check reads the router's
-rules, so main's rounds no longer let the deck pass any marker (run 031). These changes touch the scripts of every
-repair stage, so the next `make signoff` builds the base's repair passes and both revisions again; until it has,
-no single commit has built all three levels.
+Run 032 ran every stage from synthesis on a new machine. The base and ECO 1 were built by the flow scripts of
+commit 0e7bbda, unchanged up to d9de4f6. ECO 2's route stage then met a corner marker between two nets that it
+routed in the same round, three rounds running. Commit f305e2f sends one net of such a pair back and blocks the
+corner, and ECO 2 was built again from its route stage by that flow. That change touches the scripts of every repair
+stage, so a `make signoff` at this commit builds the base's repair passes and ECO 1 again. The checks of the base's and ECO 1's
+rounds are not kept, so whether the new rule would change their routing is not known, and that rebuild has not been
+run.
 
 | level | database | sign-off | what stands open |
 |---|---|---|---|
-| `fec_slice` | run 031: run 030's routed base after both repair passes | **SIGNOFF PASS** (run 031, commit 3d5afc2's flow) | own clock skew limit at SS (85.8 ps); views built and checked |
-| `fec_slice_eco1` | run 031: ECO 1 applied again by its script to run 031's base | **SIGNOFF PASS** (run 031, commit 3d5afc2's flow) | own clock skew limit at SS (tree frozen) |
-| `fec_slice_eco2` | run 031: ECO 2 applied again to run 031's ECO 1, route resumed at commit 2797084 | **SIGNOFF FAIL** (run 031): `routing`, five corner-spacing markers on M2; 27 checks passed | routing again with main's rounds, sign-off; views built and checked on this database |
+| `fec_slice` | run 032, after both repair passes | **SIGNOFF PASS** (run 032, flow of 0e7bbda) | own clock skew limit at SS (85.7 ps) |
+| `fec_slice_eco1` | run 032: ECO 1 applied by its script to run 032's base | **SIGNOFF PASS** (run 032, flow of 0e7bbda) | own clock skew limit at SS (tree frozen) |
+| `fec_slice_eco2` | run 032: ECO 2 applied by its script to run 032's ECO 1 | **SIGNOFF PASS** (run 032, flow of f305e2f) | own clock skew limit at SS (tree frozen); own scan balance check fails: both new `dsp_clk` flops joined chain 14, so the 15 `dsp_clk` chains hold 1,168 to 1,171 flops against a spread of at most one |
 
 | figure | release 1.0 | target of 1.1 | release 1.1 |
 |---|---|---|---|
-| `dsp_clk` skew, extracted, SS / FF | 84.5 / 63.1 ps (run 021) | at most 60 ps at both | 85.8 / 57.6 ps on the signed-off base (run 031, own clock report on the flow's extraction; sign-off's own figure 71.8 ps): FF met, SS missed after three attempts (`signoff/pending`) |
-| `dsp_clk` mean insertion delay at SS | 472.0 ps at global route (about 440 ps extracted) | at most 350 ps | 280.4 ps (run 031) — met |
-| balance delay cells | 3,358 | at most 340 | 160 (run 031) — met |
-| hold cells in the routed base | 5,927 at global route, about 6,000 routed | at most half of 1.0's | 3,478 (run 031): over half of 1.0's (about 2,960) — missed after two attempts; open |
-| cell area, logic cells | 12,861 um2, 77,564 routed | both lower | 12,075.5 um2, 70,048 (run 031) — met |
-| power at TT on the locked workload | 143.89 mW (estimate); clock 14.0% of the timer's default-activity estimate | lower | 135.5 mW (estimate: typical-only SRAM view), clock network 9.1 mW (6.7%) on sign-off's split (run 031) — met; default-activity estimate 182.9 against 198.5 mW, clock 6.9% against 14.0% (run 030) |
-| setup WNS at SS, func | +17.9 ps | at least +17.9 ps | +34.1 ps (run 031) — met |
-| hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | met at sign-off (run 031): hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, clock-pin slew 53.8 ps, IR drop 1.43% |
-| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none, SIGNOFF PASS (run 031) — met. ECO 2: 21 added, 4 removed, 0 moved (`goals` passes), SIGNOFF FAIL on routing (run 031) — open |
+| `dsp_clk` skew, extracted, SS / FF | 84.5 / 63.1 ps (run 021) | at most 60 ps at both | 85.7 / 57.6 ps on the signed-off base (run 032, own clock report on the flow's extraction; sign-off's own figure 71.7 ps): FF met, SS missed after three attempts (`signoff/pending`) |
+| `dsp_clk` mean insertion delay at SS | 472.0 ps at global route (about 440 ps extracted) | at most 350 ps | 280.4 ps (run 032) — met |
+| balance delay cells | 3,358 | at most 340 | 160 (run 032) — met |
+| hold cells in the routed base | 5,927 at global route, about 6,000 routed | at most half of 1.0's | 3,470 (run 032): over half of 1.0's (about 2,960) — missed after two attempts; open |
+| cell area, logic cells | 12,861 um2, 77,564 routed | both lower | 12,074.7 um2, 70,040 (run 032) — met |
+| power at TT on the locked workload | 143.89 mW (estimate); clock 14.0% of the timer's default-activity estimate | lower | 135.5 mW (estimate: typical-only SRAM view), clock network 9.1 mW (6.7%) on sign-off's split (run 032) — met |
+| setup WNS at SS, func | +17.9 ps | at least +17.9 ps | +34.1 ps (run 032) — met |
+| hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | met at sign-off of all three levels (run 032): base hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, clock-pin slew 53.8 ps, IR drop 1.43% |
+| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none, SIGNOFF PASS. ECO 2: 28 added, 4 removed, 0 moved, repair none, SIGNOFF PASS (run 032) — met |
 
 The sign-off timer credits the common path: on the signed-off base the worst shift-mode scan link at SS gets 17.4
-ps of clock reconvergence pessimism back (run 031, `make worst-paths`; 19.3 ps on run 026's tree). The base's views
-are built and checked (`make check-views`, run 031, `doc/integration.rst`). ECO 2's views are built and checked on run 031's database too.
-Open for 1.1: ECO 2's routing and sign-off, the own skew limit at SS, the hold-cell target, and a `make signoff` of
-all three levels on one commit.
+ps of clock reconvergence pessimism back (28.0 ps at TT, 23.1 ps at FF; run 032, `make worst-paths` on sign-off's
+parasitics). The views of the base and of
+`fec_slice_eco2` are built and checked on run 032's databases (`make check-views`, `doc/integration.rst`). Open
+for 1.1: the own skew limit at SS, the hold-cell target, ECO 2's scan balance, and a `make signoff` of all three
+levels at this commit.
+Every figure here comes from run 032 at commit f305e2f's tree, except where a run is named.
 
 ## Release 1.0
 
@@ -136,8 +137,9 @@ unless another run is named. Slack is the worst of the sign-off timing reports o
 | `tests/unit/` | unit tests of the arithmetic, the lanes, the ring, a core smoke test, the incremental route's violation sorting and the deck judgement of corner markers |
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's own |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, `config.mk`, and the repair ECO's incremental routing (`eco_route.py`) |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan flush, four-state reset, clock skew), CI, the full sign-off, and the KLayout deck's judgement of router corner markers on clips (`eco_deck.py`) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan flush, four-state reset, clock skew), CI, the full sign-off, and the KLayout deck's judgement of router corner markers on clips (`eco_deck.py`, a diagnostic outside the flow) |
 | `eco/` | ECO 1 and ECO 2 as patches to the RTL, model and bench, applied to copies under `build/` |
+| `eco/superseded/` | patches that the current layout no longer uses, outside the build and CI: `eco2_sequence/` is ECO 2 as run 031 built it (flag set on a change of the failed-frame sequence), which runs at commit 0e7bbda (`git checkout 0e7bbda && make fec_slice_eco2`) |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
