@@ -588,10 +588,47 @@ puts "ECO: $retapped inputs moved to a nearer buffered copy of their signal"
 estimate_places 20
 eco_step "estimate the places of the new cells"
 
+# Read the start's scan chains
+# A line "chain INDEX INPUT OUTPUT CLOCK FLOPS" opens a chain, and its flops
+# follow, one to an indented line, from scan input to scan output, with the
+# backslashes of their names dropped.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+set chain_of [dict create]
+set chain_clock [dict create]
+set chain_length [dict create]
+set chain_members [dict create]
+set index ""
+set chains_file [open $::env(ECO_CHAINS)]
+foreach line [split [read $chains_file] \n] {
+  if {[regexp {^chain ([0-9]+) \S+ \S+ (\S+) ([0-9]+)$} $line -> index clock count]} {
+    dict set chain_clock $index $clock
+    dict set chain_length $index $count
+    dict set chain_members $index 0
+  } elseif {$index ne "" && [regexp {^  (\S+)$} $line -> member]} {
+    dict set chain_of $member $index
+    dict incr chain_members $index
+  } elseif {$line ne "" && ![string match "#*" $line]} {
+    error "$::env(ECO_CHAINS): line not understood: $line"
+  }
+}
+close $chains_file
+if {[dict size $chain_clock] == 0} {
+  error "$::env(ECO_CHAINS) lists no chain"
+}
+dict for {index count} $chain_length {
+  if {[dict get $chain_members $index] != $count} {
+    error "$::env(ECO_CHAINS): chain $index lists [dict get $chain_members $index] flops against its count of $count"
+  }
+}
+
 # Join each new flop to a clock leaf and a scan chain
-# The nearest flop on the same clock and gate gives its clock leaf and its
-# scan-enable net. The new flop enters the scan chain just ahead of it,
-# which keeps the chain on one clock and its last flop unchanged.
+# The nearest flop on the same clock and gate gives the new flop its clock
+# leaf. The new flop enters a shortest chain of the same clock, just ahead of
+# that chain's flop nearest to it, whose scan-enable net it takes. This keeps
+# every chain on one clock, its last flop unchanged and the chains of a clock
+# within one flop of each other.
 set core [$block getCoreArea]
 set joins {}
 foreach inst $new_flops {
@@ -605,41 +642,81 @@ foreach inst $new_flops {
     set y [expr {([$core yMin] + [$core yMax]) / 2.0}]
     dict set positions $inst [list $x $y]
   }
-  set neighbour ""
-  set best ""
+
+  # Clock leaf: the nearest flop on the same clock and gate
+  set leaf_flop ""
+  set leaf_distance ""
   dict for {other_register other} $database_registers {
     if {$other in $new_flops} {
       continue
     }
     set clock [[$other findITerm CLK] getNet]
-    set scan_input [$other findITerm SI]
-    if {$clock eq "NULL" || $scan_input eq "NULL" || [$scan_input getNet] eq "NULL"
-        || [llength [[$scan_input getNet] getBTerms]] > 0} {
+    if {$clock eq "NULL"} {
       continue
     }
     lassign [cell_centre $other] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best ne "" && $distance >= $best} {
+    if {$leaf_distance ne "" && $distance >= $leaf_distance} {
       continue
     }
     if {[database_clock_source $clock] eq $source} {
+      set leaf_flop $other
+      set leaf_distance $distance
+    }
+  }
+  if {$leaf_flop eq ""} {
+    error "no flop of the database is clocked from $source like [$inst getName]"
+  }
+  if {![dict exists $chain_of [plain_name $leaf_flop]]} {
+    error "[plain_name $leaf_flop] is in no chain of $::env(ECO_CHAINS)"
+  }
+  set clock [dict get $chain_clock [dict get $chain_of [plain_name $leaf_flop]]]
+
+  # Scan chain: the shortest chains of that clock, and their nearest flop
+  set shortest ""
+  dict for {index chain_clock_name} $chain_clock {
+    if {$chain_clock_name eq $clock && ($shortest eq "" || [dict get $chain_length $index] < $shortest)} {
+      set shortest [dict get $chain_length $index]
+    }
+  }
+  set neighbour ""
+  set best ""
+  dict for {other_register other} $database_registers {
+    if {$other in $new_flops || ![dict exists $chain_of [plain_name $other]]} {
+      continue
+    }
+    set index [dict get $chain_of [plain_name $other]]
+    if {[dict get $chain_clock $index] ne $clock || [dict get $chain_length $index] != $shortest} {
+      continue
+    }
+    set scan_input [$other findITerm SI]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL" || [llength [[$scan_input getNet] getBTerms]] > 0} {
+      continue
+    }
+    lassign [cell_centre $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best} {
       set neighbour $other
       set best $distance
     }
   }
   if {$neighbour eq ""} {
-    error "no flop of the database is clocked from $source like [$inst getName]"
+    error "no chain of $clock of $shortest flops has a flop that [$inst getName] can enter ahead of"
   }
-  [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  set index [dict get $chain_of [plain_name $neighbour]]
+
+  set leaf [[$leaf_flop findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
   set scan_input [$neighbour findITerm SI]
   set previous [$scan_input getNet]
   $scan_input disconnect
   [$inst findITerm SI] connect $previous
   $scan_input connect [[$inst findITerm QN] getNet]
-  set leaf [[$neighbour findITerm CLK] getNet]
-  puts "ECO: [$inst getName] joins clock leaf [$leaf getName] of $source and the scan chain ahead of [$neighbour getName],\
-    [format %.1f [expr {$best / $dbu}]] um away"
+  dict incr chain_length $index
+  puts "ECO: [$inst getName] joins clock leaf [$leaf getName] of $source,\
+    [format %.1f [expr {$leaf_distance / $dbu}]] um away, and chain $index of $clock, which held $shortest flops,\
+    ahead of [$neighbour getName], [format %.1f [expr {$best / $dbu}]] um away"
   lappend joins [list [$inst getName] [$leaf getName] [$neighbour getName]]
 }
 eco_step "join the new flops"

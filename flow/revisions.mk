@@ -45,12 +45,12 @@ REVISION_FINISH_SETTINGS = REVISION_CORNERS ECO_CLOCK_SLEW_LIMIT_PS FILL_CELLS R
 REVISION_HOLD_BUFFER_PCT ?= 0.1
 
 # Scan chains of a revision
-# The edit puts each new flop into a chain just ahead of the flop whose scan
-# input it takes, and records the pair in its summary as flop_joined. The
-# revision's list is the start's with those flops inserted. A recorded flop
-# that is in no chain stops the edit. The summary writes names as Tcl list
-# elements, in braces where they hold a dollar sign or brackets, and the
-# braces are dropped.
+# The edit reads the start's list, puts each new flop into a shortest chain
+# of its clock, just ahead of the flop whose scan input it takes, and records
+# the pair in its summary as flop_joined. The revision's list is the start's
+# with those flops inserted. A recorded flop that is in no chain stops the
+# edit. The summary writes names as Tcl list elements, in braces where they
+# hold a dollar sign or brackets, and the braces are dropped.
 REVISION_CHAINS = FILENAME == ARGV[1] { if ($$1 == "flop_joined") { gsub(/[{}]/, ""); ahead[$$4] = ahead[$$4] " " $$2; joined++ } next } \
   function flush() { if (header != "") { sub(/ [0-9]+$$/, " " count, header); printf "%s\n%s", header, members } header = "" } \
   /^chain / { flush(); header = $$0; count = $$6; members = ""; next } \
@@ -97,7 +97,7 @@ $(DESIGN_NAME)_$(1)-edit: $$($(2)_NETLIST_TARGET) $$($(2)_START_TARGET)
 	  [ -f $$$$file ] || { echo "$(1)_edit: $$$$file is missing"; exit 1; }; \
 	done
 	$$(call stage,$(1)_edit,$$($(1)_EDIT_INPUTS),$(2)_START $(2)_REGISTERS $$(REVISION_EDIT_SETTINGS),$$($(2)_DIR)/final_placed.odb,\
-	  { $$($(1)_ENV) CORNERS=SS $$(OPENROAD) flow/eco_netlist.tcl && $$($(1)_ENV) CORNERS=SS $$(OPENROAD) flow/eco_revision.tcl && \
+	  { $$($(1)_ENV) CORNERS=SS $$(OPENROAD) flow/eco_netlist.tcl && $$($(1)_ENV) ECO_CHAINS=$$($(2)_START_CHAINS) CORNERS=SS $$(OPENROAD) flow/eco_revision.tcl && \
 	    awk '$$(REVISION_CHAINS)' $$($(2)_DIR)/reports/eco_summary.txt $$($(2)_START_CHAINS) > $$($(2)_DIR)/reports/scan_chains.txt; })
 
 $(DESIGN_NAME)_$(1)-route: $(DESIGN_NAME)_$(1)-edit
