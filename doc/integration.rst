@@ -58,8 +58,9 @@ so the budgets hold for any neighbour that keeps to them.
 Scan
 ----
 
-The block has 16 scan chains, 15 on ``dsp_clk`` and one on ``ring_clk`` (chain 15), stitched by placement. The
-ASAP7 scan flip-flop has an inverting output, so a chain's bits alternate in polarity. The chain order, from each
+The block has 16 scan chains, 15 on ``dsp_clk`` and one on ``ring_clk`` (chain 15), stitched by placement. The 15
+``dsp_clk`` chains differ in length by at most one flop, and a functional ECO keeps them so: each new flop enters a
+shortest chain of its clock. The ASAP7 scan flip-flop has an inverting output, so a chain's bits alternate in polarity. The chain order, from each
 scan input to its scan output, is listed in the scan report of the routed level (``reports/scan_chains.txt`` in its
 build folder). In shift mode ``scan_en`` is 1 and both clock ports carry
 the tester clock at up to 100 MHz. Clock gates on the lanes and the column decoders are forced open by ``scan_en``.
@@ -206,23 +207,23 @@ SS model written from ``fec_slice_func.sdc``, with port drivers    1,623 arcs fa
 Check results
 -------------
 
-The delivered views of release 1.1 were built and checked by ``make check-views`` on the signed-off databases of
-run 032, the base's and ``fec_slice_eco2``'s, with extracted parasitics. Each Liberty model was written in a
-session with only its corner loaded. For both levels the LEF abstract matched all 563 pins and 595 pin shapes, with
-obstructions on 13 layers and the keep-out open on M1 to M4 and the four Vt implant layers. At each corner 1,632
-arcs (512 setup, 508 hold, 604 clock-to-output, 8 clock tree paths) agreed with flat timing, and no port path
-started or ended at an SRAM.
+The delivered views of release 1.1 were built and checked by ``make check-views`` with extracted parasitics: the
+base's on the signed-off database of run 033, ``fec_slice_eco2``'s on that of run 032, built with the earlier rule
+for a new flop's scan chain. Each Liberty model was written in a session with only its corner loaded. For both
+levels the LEF abstract matched all 563 pins and 595 pin shapes, with obstructions on 13 layers and the keep-out
+open on M1 to M4 and the four Vt implant layers. At each corner 1,632 arcs (512 setup, 508 hold, 604
+clock-to-output, 8 clock tree paths) agreed with flat timing, and no port path started or ended at an SRAM.
 
 ==========================================  ==================  ==================  ==================
-figure, both levels                         SS                  TT                  FF
+figure, base (run 033)                      SS                  TT                  FF
 ==========================================  ==================  ==================  ==================
-largest difference, model against flat      0.001 ps            0.001 ps            0.002 ps
+largest difference, model against flat      0.002 ps            0.002 ps            0.002 ps
 at 3 fF, ``scan_out``, largest              -6.9 ps             -7.1 ps             -7.3 ps
 ``scan_out`` bits beyond 2.0 ps at 3 fF     7                   7                   8
 earliest clock-to-output, sooner by         25.0 ps             17.0 ps             12.7 ps
 ==========================================  ==================  ==================  ==================
 
-The two levels' figures agree within 0.001 ps, and the table gives the larger. At 3 fF the functional outputs
+The views of ``fec_slice_eco2`` of run 032 gave the same figures within 0.001 ps. At 3 fF the functional outputs
 stayed within the 2.0 ps tolerance.
 
 The earlier figures below come from a trial on the clock tree database
