@@ -104,7 +104,15 @@ ECO 1
 
 ``make signoff`` applied ECO 1 to this base: edit 62 s (6 cells added, 2 removed, 0 moved, no new register), route
 698 s (20 nets, two rounds, clean), finish 410 s, extraction 912 s, repair 835 s (nothing added, one net routed
-again in one round). Its chains are the base's. Its sign-off started when the base's ended.
+again in one round). Its chains are the base's. ``scripts/signoff.sh eco1`` started when the base's sign-off
+ended and gave (3,733 s for the command)::
+
+    SIGNOFF PASS fec_slice_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +34.1 / +261.0 / +344.6 ps and hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, 70,052 logic cells in
+12,075.8 um2, 673,753 um of wire, 135.5 mW (estimate: typical-only SRAM view), IR drop 1.43%. The lock, judged
+from the project root, passes. Of the own checks, the scan flush (216 s), the four-state reset check and the
+floorplan check pass; the clock report fails on the frozen tree's skew at SS (85.8 ps), as for the base.
 
 ECO 2
 -----
@@ -117,7 +125,17 @@ flops before. The three ``ring_clk`` flops joined ``clknet_leaf_0_ring_clk`` and
 the edited database (``final_placed.odb``) passes its 23 checks, ``scan_balance`` with DSP chains of 1,168 to 1,169
 flops (chains 11, 13 and 14 hold 1,169) and the ring chain 215.
 
+The route stage ended clean in five rounds (2,292 s, 88 nets, 20 corners blocked), then finish 336 s, extraction
+and repair (813 s; nothing added, one net routed again in one round). On the repaired ``eco.odb`` the own checks
+were run by hand in the clean checkout, with the commands that ``scripts/signoff.sh eco2`` runs, while ECO 1's
+sign-off held the lock: the scan flush passed (17 passed: chains 11, 13 and 14 of 1,169 flops, the others of 1,168,
+chain 15 of 215, 17,738 scan flops), the four-state reset check on the patched copy passed (12 passed), and the
+floorplan check passed its 23 checks with ``scan_balance`` at 1,168 to 1,169 flops.
+
 Not run
 -------
 
-At the time of this record ECO 1's sign-off and ECO 2's route were running; their results follow when they end.
+``scripts/signoff.sh eco2`` took the lock at 09:59, when ECO 1's ended. At about 1 h for the command on this
+machine, it had not ended when this record was written, so ECO 2 has no sign-off at commit 562b75b yet, and its
+views were not built again. Its stamped stages stay in the build folder, so ``make signoff`` in a clean checkout
+of 562b75b resumes at its sign-off.

@@ -14,7 +14,7 @@ The horizontal bands over the macro columns are the M6 wires that cross them.
 
 ## Status
 
-**Release 1.1: run 033, one `make signoff` of all three levels at commit 562b75b, is under way.** Release 1.1
+**Release 1.1: in run 033, one `make signoff` of all three levels at commit 562b75b, the base and ECO 1 give SIGNOFF PASS; ECO 2's sign-off has not ended.** Release 1.1
 rebuilds the `dsp_clk` tree with the RTL, outline, pins, macros, power grid and port budgets unchanged. Every
 register sits one leaf driver below one shared tree: each clock gate is cloned per cluster of its registers and
 each cluster of free registers gets a leaf buffer, so gated and free registers share the tree down to its leaf nets
@@ -31,8 +31,8 @@ gives run 032's, whose flow differs.
 | level | database | sign-off | what stands open |
 |---|---|---|---|
 | `fec_slice` | run 033, after both repair passes | **SIGNOFF PASS** (run 033, commit 562b75b) | own clock skew limit at SS (85.8 ps) |
-| `fec_slice_eco1` | run 033: ECO 1 applied by its script to run 033's base | sign-off of run 033 under way; **SIGNOFF PASS** in run 032 on run 032's base | own clock skew limit at SS (tree frozen) |
-| `fec_slice_eco2` | run 033: ECO 2 applied by its script to run 033's ECO 1, being routed | not yet signed off at this commit; **SIGNOFF PASS** in run 032 with the old chain rule | own clock skew limit at SS (tree frozen); the floorplan check on the edited database passes `scan_balance` (DSP chains of 1,168 to 1,169 flops, ring chain 215); the rest of its own checks are not yet run |
+| `fec_slice_eco1` | run 033: ECO 1 applied by its script to run 033's base | **SIGNOFF PASS** (run 033, commit 562b75b) | own clock skew limit at SS (85.8 ps, tree frozen) |
+| `fec_slice_eco2` | run 033: ECO 2 applied by its script to run 033's ECO 1, through its repair | the command's run on this database has not ended; **SIGNOFF PASS** in run 032 with the earlier chain rule | the sign-off at this commit; own clock skew limit at SS (tree frozen). Its scan flush (17 passed), four-state reset check and floorplan check (`scan_balance`: DSP chains of 1,168 to 1,169 flops, ring chain 215) pass on run 033's database, run by hand with the commands that `scripts/signoff.sh` runs |
 
 | figure | release 1.0 | target of 1.1 | release 1.1 |
 |---|---|---|---|
@@ -43,15 +43,14 @@ gives run 032's, whose flow differs.
 | cell area, logic cells | 12,861 um2, 77,564 routed | both lower | 12,075.5 um2, 70,048 (run 033) — met |
 | power at TT on the locked workload | 143.89 mW (estimate); clock 14.0% of the timer's default-activity estimate | lower | 135.5 mW (estimate: typical-only SRAM view), clock network 9.1 mW (6.7%) on sign-off's split (run 033) — met |
 | setup WNS at SS, func | +17.9 ps | at least +17.9 ps | +34.1 ps (run 033) — met |
-| hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | met at the base's sign-off of run 033: hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, clock-pin slew 53.8 ps, IR drop 1.43%; at the revisions' sign-offs of run 032 |
-| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none (run 033); SIGNOFF PASS in run 032. ECO 2: 28 added, 4 removed, 0 moved at run 033's edit, its repair not yet run; SIGNOFF PASS in run 032 — met in run 032, open at this commit |
+| hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | met at the sign-offs of the base and ECO 1 in run 033: base hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, clock-pin slew 53.8 ps, IR drop 1.43%; ECO 2 at its sign-off of run 032 |
+| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none, SIGNOFF PASS (run 033). ECO 2: 28 added, 4 removed, 0 moved, repair none (run 033), SIGNOFF PASS in run 032 — ECO 1 met; ECO 2's sign-off at this commit open |
 
 The sign-off timer credits the common path: on run 032's signed-off base the worst shift-mode scan link at SS got
 17.4 ps of clock reconvergence pessimism back (28.0 ps at TT, 23.1 ps at FF; `make worst-paths` on sign-off's
 parasitics). The base's views are built and checked on run 033's database; those of `fec_slice_eco2` on run 032's,
 whose scan chains differ from the current flow's (`make check-views`, `doc/integration.rst`). Open for 1.1: the own
-skew limit at SS, the hold-cell target, and the sign-offs and own checks of ECO 1 and ECO 2 and the views of
-`fec_slice_eco2` at commit 562b75b. Every figure here comes from run 033 at commit 562b75b, except where a run is
+skew limit at SS, the hold-cell target, and ECO 2's sign-off and views at commit 562b75b. Every figure here comes from run 033 at commit 562b75b, except where a run is
 named.
 
 ## Release 1.0
