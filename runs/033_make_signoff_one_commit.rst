@@ -135,7 +135,7 @@ floorplan check passed its 23 checks with ``scan_balance`` at 1,168 to 1,169 flo
 Not run
 -------
 
-``scripts/signoff.sh eco2`` took the lock at 09:59, when ECO 1's ended. At about 1 h for the command on this
-machine, it had not ended when this record was written, so ECO 2 has no sign-off at commit 562b75b yet, and its
-views were not built again. Its stamped stages stay in the build folder, so ``make signoff`` in a clean checkout
-of 562b75b resumes at its sign-off.
+``scripts/signoff.sh eco2`` took the lock at 09:59, when ECO 1's ended. Its groups through ``ir`` had passed at
+2,772 s, with ``routing`` and the rest still running, when the run was stopped at 10:46 at the end of the working
+session. So ECO 2 has no verdict at commit 562b75b, and its views were not built again. Its stamped stages stay in
+the build folder, and ``make signoff-eco2`` in a clean checkout of 562b75b goes straight to its sign-off.

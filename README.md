@@ -14,7 +14,7 @@ The horizontal bands over the macro columns are the M6 wires that cross them.
 
 ## Status
 
-**Release 1.1: in run 033, one `make signoff` of all three levels at commit 562b75b, the base and ECO 1 give SIGNOFF PASS; ECO 2's sign-off has not ended.** Release 1.1
+**Release 1.1: in run 033, one `make signoff` of all three levels at commit 562b75b, the base and ECO 1 give SIGNOFF PASS; ECO 2's sign-off was stopped before its verdict.** Release 1.1
 rebuilds the `dsp_clk` tree with the RTL, outline, pins, macros, power grid and port budgets unchanged. Every
 register sits one leaf driver below one shared tree: each clock gate is cloned per cluster of its registers and
 each cluster of free registers gets a leaf buffer, so gated and free registers share the tree down to its leaf nets
@@ -32,7 +32,7 @@ gives run 032's, whose flow differs.
 |---|---|---|---|
 | `fec_slice` | run 033, after both repair passes | **SIGNOFF PASS** (run 033, commit 562b75b) | own clock skew limit at SS (85.8 ps) |
 | `fec_slice_eco1` | run 033: ECO 1 applied by its script to run 033's base | **SIGNOFF PASS** (run 033, commit 562b75b) | own clock skew limit at SS (85.8 ps, tree frozen) |
-| `fec_slice_eco2` | run 033: ECO 2 applied by its script to run 033's ECO 1, through its repair | the command's run on this database has not ended; **SIGNOFF PASS** in run 032 with the earlier chain rule | the sign-off at this commit; own clock skew limit at SS (tree frozen). Its scan flush (17 passed), four-state reset check and floorplan check (`scan_balance`: DSP chains of 1,168 to 1,169 flops, ring chain 215) pass on run 033's database, run by hand with the commands that `scripts/signoff.sh` runs |
+| `fec_slice_eco2` | run 033: ECO 2 applied by its script to run 033's ECO 1, through its repair | the command's run on this database was stopped before its verdict (run 033); **SIGNOFF PASS** in run 032 with the earlier chain rule | the sign-off at this commit; own clock skew limit at SS (tree frozen). Its scan flush (17 passed), four-state reset check and floorplan check (`scan_balance`: DSP chains of 1,168 to 1,169 flops, ring chain 215) pass on run 033's database, run by hand with the commands that `scripts/signoff.sh` runs |
 
 | figure | release 1.0 | target of 1.1 | release 1.1 |
 |---|---|---|---|
