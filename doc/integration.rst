@@ -207,15 +207,15 @@ SS model written from ``fec_slice_func.sdc``, with port drivers    1,623 arcs fa
 Check results
 -------------
 
-The delivered views of release 1.1 were built and checked by ``make check-views`` with extracted parasitics: the
-base's on the signed-off database of run 033, ``fec_slice_eco2``'s on that of run 032, built with the earlier rule
-for a new flop's scan chain. Each Liberty model was written in a session with only its corner loaded. For both
-levels the LEF abstract matched all 563 pins and 595 pin shapes, with obstructions on 13 layers and the keep-out
-open on M1 to M4 and the four Vt implant layers. At each corner 1,632 arcs (512 setup, 508 hold, 604
-clock-to-output, 8 clock tree paths) agreed with flat timing, and no port path started or ended at an SRAM.
+The delivered views of release 1.1 were built and checked by ``make check-views`` with extracted parasitics, on the
+signed-off databases of run 033: the base's in run 033 and ``fec_slice_eco2``'s in run 034. Each Liberty model was
+written in a session with only its corner loaded. For both levels the LEF abstract matched all 563 pins and 595 pin
+shapes, with obstructions on 13 layers and the keep-out open on M1 to M4 and the four Vt implant layers. At each
+corner 1,632 arcs (512 setup, 508 hold, 604 clock-to-output, 8 clock tree paths) agreed with flat timing, and no
+port path started or ended at an SRAM.
 
 ==========================================  ==================  ==================  ==================
-figure, base (run 033)                      SS                  TT                  FF
+figure, base and ``fec_slice_eco2``         SS                  TT                  FF
 ==========================================  ==================  ==================  ==================
 largest difference, model against flat      0.002 ps            0.002 ps            0.002 ps
 at 3 fF, ``scan_out``, largest              -6.9 ps             -7.1 ps             -7.3 ps
@@ -223,8 +223,8 @@ at 3 fF, ``scan_out``, largest              -6.9 ps             -7.1 ps         
 earliest clock-to-output, sooner by         25.0 ps             17.0 ps             12.7 ps
 ==========================================  ==================  ==================  ==================
 
-The views of ``fec_slice_eco2`` of run 032 gave the same figures within 0.001 ps. At 3 fF the functional outputs
-stayed within the 2.0 ps tolerance.
+Both levels gave these figures to the digit shown, except the largest difference at TT, which was 0.001 ps for
+``fec_slice_eco2``. At 3 fF the functional outputs stayed within the 2.0 ps tolerance.
 
 The earlier figures below come from a trial on the clock tree database
 (``6_cts.odb``) of the flow at this revision, with wires estimated from placement (``VIEWS_PARASITICS=estimated``) and a GDS

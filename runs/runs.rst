@@ -40,10 +40,11 @@ run  change                              stage          WNS (ps)  TNS (ps)  hold
 030  release 1.1, empty build folder     repair ECO     +34.1     0         +5.1   0                  n/a  12,067
 031  corners blocked, 1.1 signed off     sign-off       +34.1     0         +4.9   0                  0    12,075
 032  1.1 from an empty folder, ECO 2     sign-off       +34.1     0         +4.9   0                  0    12,075
-033  make signoff at one commit        sign-off       +34.1     0         +4.9   0                  0    12,076
+033  make signoff at one commit          sign-off       +34.1     0         +4.9   0                  0    12,076
+034  three levels, one make signoff      sign-off       +34.1     0         +4.9   n/a                0    12,076
 ===  ==================================  =============  ========  ========  =====  =================  ===  =============
 
 Records of the runs that decided something: :doc:`001_first_synthesis`, :doc:`002_power_grid`,
 :doc:`003_two_decoders`,
 :doc:`004_scan_area`, :doc:`005_clock_tree`, :doc:`006_global_route_trial`, :doc:`007_clock_balance`, :doc:`008_route`, :doc:`009_west_blockage`, :doc:`010_hold_repair_trial`, :doc:`011_full_pass_stopped`, :doc:`012_full_pass`,
-:doc:`013_repair_eco`, :doc:`014_repair_eco`, :doc:`015_signoff`, :doc:`016_eco1`, :doc:`017_eco2`, :doc:`018_rebuild`, :doc:`019_repair_passes`, :doc:`020_make_signoff`, :doc:`021_signoff`, :doc:`022_revisions`, :doc:`023_make_signoff`, :doc:`024_release_1_0_counted`, :doc:`025_leaf_drivers`, :doc:`026_balanced_leaf_tree`, :doc:`027_route_1_1`, :doc:`028_leaf_slew`, :doc:`029_second_tree_routed`, :doc:`030_release_1_1_empty_folder`, :doc:`031_release_1_1_signoff`, :doc:`032_release_1_1_rebuilt`, :doc:`033_make_signoff_one_commit`.
+:doc:`013_repair_eco`, :doc:`014_repair_eco`, :doc:`015_signoff`, :doc:`016_eco1`, :doc:`017_eco2`, :doc:`018_rebuild`, :doc:`019_repair_passes`, :doc:`020_make_signoff`, :doc:`021_signoff`, :doc:`022_revisions`, :doc:`023_make_signoff`, :doc:`024_release_1_0_counted`, :doc:`025_leaf_drivers`, :doc:`026_balanced_leaf_tree`, :doc:`027_route_1_1`, :doc:`028_leaf_slew`, :doc:`029_second_tree_routed`, :doc:`030_release_1_1_empty_folder`, :doc:`031_release_1_1_signoff`, :doc:`032_release_1_1_rebuilt`, :doc:`033_make_signoff_one_commit`, :doc:`034_three_levels_one_make_signoff`.

@@ -30,17 +30,17 @@ fec_slice_eco1,synth_cells,63940
 fec_slice_eco1,timed_endpoints,76704
 fec_slice_eco1,wire_length_um,673753
 fec_slice_eco2,bench_frame_cycles,1536
-fec_slice_eco2,cell_area_um2,12078.6
+fec_slice_eco2,cell_area_um2,12079.4
 fec_slice_eco2,coded_throughput_gbps,45.3418
 fec_slice_eco2,core_area_um2,67217.4
 fec_slice_eco2,die_area_um2,69616.7
 fec_slice_eco2,excepted_endpoints,636
 fec_slice_eco2,exceptions,18
-fec_slice_eco2,hold_slack_ns,0.004937
+fec_slice_eco2,hold_slack_ns,0.00494
 fec_slice_eco2,max_delays_ns,14.941
 fec_slice_eco2,period_ns,0.941
-fec_slice_eco2,power_mw,135.485
-fec_slice_eco2,setup_slack_ns,0.027773
+fec_slice_eco2,power_mw,135.486
+fec_slice_eco2,setup_slack_ns,0.027764
 fec_slice_eco2,synth_cells,64014
 fec_slice_eco2,timed_endpoints,76724
-fec_slice_eco2,wire_length_um,674098
+fec_slice_eco2,wire_length_um,674211

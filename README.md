@@ -8,50 +8,53 @@ rows. The block is implemented flat on ASAP7 with fourteen 256x128 SRAM macros.
 
 ![routed fec_slice](runs/fec_slice_route.png)
 
-The picture is release 1.1's signed-off base, `eco.odb` of run 033 (`make picture`): bit copies c2 and c0 back to
+The picture is release 1.1's signed-off base, `eco.odb` of run 033, signed off again in run 034 (`make picture`): bit copies c2 and c0 back to
 back left of the lane array, c1 right of it, the reliability columns at both ends, and the keep-out west of centre.
 The horizontal bands over the macro columns are the M6 wires that cross them.
 
 ## Status
 
-**Release 1.1: in run 033, one `make signoff` of all three levels at commit 562b75b, the base and ECO 1 give SIGNOFF PASS; ECO 2's sign-off was stopped before its verdict.** Release 1.1
-rebuilds the `dsp_clk` tree with the RTL, outline, pins, macros, power grid and port budgets unchanged. Every
-register sits one leaf driver below one shared tree: each clock gate is cloned per cluster of its registers and
-each cluster of free registers gets a leaf buffer, so gated and free registers share the tree down to its leaf nets
-(Clocks and power in `doc/plan.rst`, runs 024 to 026). ECO 2 carries each failing frame across the status handshake
-as an event, so the failed-frame flag reports every failure, however many frames end while the ring node is in reset
-(`doc/plan.rst`, Late changes). Release 1.0 is commit 7d0bd2a and rebuilds with `git checkout 7d0bd2a && make signoff`.
+**Release 1.1: in run 034, one `make signoff` in a clean checkout of commit 7e10c89, all three levels give SIGNOFF PASS.**
+Release 1.1 rebuilds the `dsp_clk` tree with the RTL, outline, pins, macros, power grid and port budgets unchanged.
+Every register sits one leaf driver below one shared tree: each clock gate is cloned per cluster of its registers
+and each cluster of free registers gets a leaf buffer, so gated and free registers share the tree down to its leaf
+nets (Clocks and power in `doc/plan.rst`, runs 024 to 026). ECO 2 carries each failing frame across the status
+handshake as an event, so the failed-frame flag reports every failure, however many frames end while the ring node
+is in reset (`doc/plan.rst`, Late changes). Release 1.0 is commit 7d0bd2a and rebuilds with
+`git checkout 7d0bd2a && make signoff`.
 
-Commit 562b75b changes how a functional ECO places a new flop in the scan chains: it enters a shortest chain of
-its clock, so the 15 `dsp_clk` chains stay within one flop of each other (`doc/integration.rst`, Scan). Run 033
-builds every level from synthesis with the scripts of that commit, on a new machine whose stages take about twice
-as long as before (`runs/033_make_signoff_one_commit.rst`). Where a level has no result of run 033 yet, the table
-gives run 032's, whose flow differs.
+A functional ECO puts each new flop into a shortest scan chain of its clock, so the 15 `dsp_clk` chains stay
+within one flop of each other (`doc/integration.rst`, Scan). Run 033 built every level from synthesis with the
+flow of commit 562b75b, which the later commits up to 7e10c89 leave unchanged, on a machine whose stages take about
+twice as long as before (`runs/033_make_signoff_one_commit.rst`). Run 034's `make signoff` found every stage of
+the three levels up to date by the hashes of its inputs and signed them off one after another
+(`runs/034_three_levels_one_make_signoff.rst`). Its own checks pass at every level except the clock report, whose
+miss is listed in `signoff/pending`, so `make signoff` ends with exit status 2.
 
 | level | database | sign-off | what stands open |
 |---|---|---|---|
-| `fec_slice` | run 033, after both repair passes | **SIGNOFF PASS** (run 033, commit 562b75b) | own clock skew limit at SS (85.8 ps) |
-| `fec_slice_eco1` | run 033: ECO 1 applied by its script to run 033's base | **SIGNOFF PASS** (run 033, commit 562b75b) | own clock skew limit at SS (85.8 ps, tree frozen) |
-| `fec_slice_eco2` | run 033: ECO 2 applied by its script to run 033's ECO 1, through its repair | the command's run on this database was stopped before its verdict (run 033); **SIGNOFF PASS** in run 032 with the earlier chain rule | the sign-off at this commit; own clock skew limit at SS (tree frozen). Its scan flush (17 passed), four-state reset check and floorplan check (`scan_balance`: DSP chains of 1,168 to 1,169 flops, ring chain 215) pass on run 033's database, run by hand with the commands that `scripts/signoff.sh` runs |
+| `fec_slice` | run 033, after both repair passes | **SIGNOFF PASS** (run 034, commit 7e10c89) | own clock skew limit at SS (85.8 ps) |
+| `fec_slice_eco1` | run 033: ECO 1 applied by its script to run 033's base | **SIGNOFF PASS** (run 034, commit 7e10c89) | own clock skew limit at SS (85.8 ps, tree frozen) |
+| `fec_slice_eco2` | run 033: ECO 2 applied by its script to run 033's ECO 1, through its repair | **SIGNOFF PASS** (run 034, commit 7e10c89) | own clock skew limit at SS (85.8 ps, tree frozen) |
 
 | figure | release 1.0 | target of 1.1 | release 1.1 |
 |---|---|---|---|
-| `dsp_clk` skew, extracted, SS / FF | 84.5 / 63.1 ps (run 021) | at most 60 ps at both | 85.8 / 57.6 ps on the signed-off base (run 033, own clock report on the flow's extraction; sign-off's own figure 71.8 ps): FF met, SS missed after three attempts (`signoff/pending`) |
-| `dsp_clk` mean insertion delay at SS | 472.0 ps at global route (about 440 ps extracted) | at most 350 ps | 280.4 ps (run 033) — met |
+| `dsp_clk` skew, extracted, SS / FF | 84.5 / 63.1 ps (run 021) | at most 60 ps at both | 85.8 / 57.6 ps on the signed-off base (run 034, own clock report on the flow's extraction; sign-off's own figure 71.8 ps): FF met, SS missed after three attempts (`signoff/pending`) |
+| `dsp_clk` mean insertion delay at SS | 472.0 ps at global route (about 440 ps extracted) | at most 350 ps | 280.4 ps (run 034) — met |
 | balance delay cells | 3,358 | at most 340 | 160 (run 033) — met |
 | hold cells in the routed base | 5,927 at global route, about 6,000 routed | at most half of 1.0's | 3,478 (run 033): over half of 1.0's (about 2,960) — missed after two attempts; open |
-| cell area, logic cells | 12,861 um2, 77,564 routed | both lower | 12,075.5 um2, 70,048 (run 033) — met |
-| power at TT on the locked workload | 143.89 mW (estimate); clock 14.0% of the timer's default-activity estimate | lower | 135.5 mW (estimate: typical-only SRAM view), clock network 9.1 mW (6.7%) on sign-off's split (run 033) — met |
-| setup WNS at SS, func | +17.9 ps | at least +17.9 ps | +34.1 ps (run 033) — met |
-| hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | met at the sign-offs of the base and ECO 1 in run 033: base hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, clock-pin slew 53.8 ps, IR drop 1.43%; ECO 2 at its sign-off of run 032 |
-| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none, SIGNOFF PASS (run 033). ECO 2: 28 added, 4 removed, 0 moved, repair none (run 033), SIGNOFF PASS in run 032 — ECO 1 met; ECO 2's sign-off at this commit open |
+| cell area, logic cells | 12,861 um2, 77,564 routed | both lower | 12,075.5 um2, 70,048 (run 034) — met |
+| power at TT on the locked workload | 143.89 mW (estimate); clock 14.0% of the timer's default-activity estimate | lower | 135.5 mW (estimate: typical-only SRAM view), clock network 9.1 mW (6.7%) on sign-off's split (run 034) — met |
+| setup WNS at SS, func | +17.9 ps | at least +17.9 ps | +34.1 ps (run 034) — met |
+| hold, slew, capacitance, clock-pin slew, DRC, LVS, IR drop | met | met | met at the sign-offs of all three levels in run 034: base hold +14.4 / +10.5 / +4.9 ps at SS / TT / FF, clock-pin slew 53.8 ps, IR drop 1.43%; the same hold, slew and IR figures for ECO 1 and ECO 2, whose worst functional setup at SS is +27.8 ps |
+| ECO 1, ECO 2 | 6 and 21 cells added, 0 moved, SIGNOFF PASS | at most 150 added, 500 moved, SIGNOFF PASS | ECO 1: 6 added, 2 removed, 0 moved, repair none; ECO 2: 28 added, 4 removed, 0 moved, repair none (run 033); both SIGNOFF PASS (run 034) — met |
 
 The sign-off timer credits the common path: on run 032's signed-off base the worst shift-mode scan link at SS got
 17.4 ps of clock reconvergence pessimism back (28.0 ps at TT, 23.1 ps at FF; `make worst-paths` on sign-off's
-parasitics). The base's views are built and checked on run 033's database; those of `fec_slice_eco2` on run 032's,
-whose scan chains differ from the current flow's (`make check-views`, `doc/integration.rst`). Open for 1.1: the own
-skew limit at SS, the hold-cell target, and ECO 2's sign-off and views at commit 562b75b. Every figure here comes from run 033 at commit 562b75b, except where a run is
-named.
+parasitics). The views of the base and of `fec_slice_eco2` are built and checked on run 033's signed-off databases
+(`make check-views`, `doc/integration.rst`). Open for 1.1: the own skew limit at SS and the hold-cell target.
+Every figure here comes from run 034 at commit 7e10c89, or from run 033's databases that it signed off, except
+where another run is named.
 
 ## Release 1.0
 
